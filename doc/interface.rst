@@ -163,7 +163,8 @@ buffer is freed by its epoch like any other.
 
 The partition's descriptor output carries ``{buffer[8:0], epoch[15:0]}`` on
 ``desc_data`` and the port number on ``desc_port``. It holds up to
-``DESC_DEPTH`` descriptors (32, from 16 to 48 accepted). In the top each
+``DESC_DEPTH`` descriptors (32, from 16 to 48 accepted), its output
+register included. In the top each
 partition's stream enters a two-entry skid buffer, and each egress port's
 round-robin arbiter takes one descriptor per cycle from the heads that name
 it. A head waits at most 8 cycles. Descriptors of one partition reach each
@@ -179,8 +180,10 @@ partition issues one descriptor per cycle.
 A read request is accepted at every rising edge at which ``rdreq_valid[p]``
 is 1 and the core is out of reset and the partition is not running BIST.
 The data of the buffer named by ``rdreq_buf`` is returned with
-``rdata_valid[p]`` at 1 exactly two edges later: a request sampled at edge
-``n`` gives data that is sampled by the reader at edge ``n + 2``. A read of a
+``rdata_valid[p]`` at 1 exactly three edges later: a request sampled at edge
+``n`` gives data that is sampled by the reader at edge ``n + 3``. The bank is
+read at edge ``n + 1`` and its data is registered at the partition edge at
+edge ``n + 2``. A read of a
 buffer that is in use returns the cell last written to it. A read of a free
 buffer returns undefined data. A cell is never written to the bank that is
 read in the same cycle, so a read and a write never meet on one macro.
@@ -201,7 +204,8 @@ three exceptions:
 * when a cell is written to a buffer of the row in the cycle of the row read,
   no buffer of that row is freed by this decision, because the epoch table's
   read of a row written in the same cycle is undefined;
-* no buffer is freed while the partition drains for BIST or runs BIST.
+* no buffer is freed while the partition runs BIST. Buffers are freed while
+  it drains.
 
 A freed buffer's in-use bit is cleared and its index is added to its bank's
 free list. When a bank had no free buffer and a cell waits for that bank, a
@@ -288,7 +292,7 @@ the table below.
 Address    Name          Access  Reset          Function
 =========  ============  ======  =============  ==============================================
 0x0000     ID            RO      0x4D435701     block identifier
-0x0001     EPOCH_STEP    RW      4              [2:0] step exponent k; values above 6 store 6
+0x0001     EPOCH_STEP    RW      4              [2:0] step exponent k; a write of 7 stores 6
 0x0002     EPOCH         RO      0              [15:0] epoch counter
 0x0003     GWM           RO      0              [15:0] global watermark
 0x0004     STATUS        RO      0              [0] epoch counter held by the guard band
@@ -313,7 +317,8 @@ Offset   Name          Access  Reset  Function
 
 A group-table access from the register port takes one cycle of the table,
 in which no cell is written. A read of GROUP_DATA returns the entry at
-GROUP_ADDR and does not increment it. The fail bits of BIST_STATUS are, from
+GROUP_ADDR and does not increment it. While the BIST runs, GROUP_DATA reads
+0 and a write to it has no effect. The fail bits of BIST_STATUS are, from
 bit 8: cell bank 0 bits 127:0, cell bank 0 bits 255:128, cell bank 1 bits
 127:0, cell bank 1 bits 255:128, epoch table, free list of bank 0, free list
 of bank 1, group table.
@@ -333,7 +338,8 @@ buffer holds none of the partition's descriptors.
 
 While the BIST runs, BIST_STATUS[1] is 1, the partition accepts no cell,
 ignores read requests, issues no descriptor and frees no buffer, and
-``infl_valid`` is 0. The BIST runs March C- on all eight macros at once and
+``infl_valid`` is 0. CTRL[0] stays 0 from the start until the BIST ends, and
+writes to it have no effect in that time. The BIST runs March C- on all eight macros at once and
 takes at most 3,000 cycles. When it ends, BIST_STATUS shows done, pass (no
 fail bit set) and the fail bits, the free lists and in-use bits are set as
 after a core reset, and the ingress-enable bit stays 0. The group table holds

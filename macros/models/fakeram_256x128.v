@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.v : 256x128 single-port SRAM model
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] memory [0:255];
+
+  // A write cycle returns the word as it was before the write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

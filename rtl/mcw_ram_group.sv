@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// mcw_ram_group.sv : 256 x 32 group table macro wrapper
+// ----------------------------------------------------------------------------
+
+module mcw_ram_group (
+  input  logic        clock,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

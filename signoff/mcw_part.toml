@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# mcw_part.toml : sign-off configuration of the writer partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/mcw_part.limits.toml"
+design  = "designs/mcw_part.json"
+
+[files]
+synth = "build/mcw_part/1_synth.v"
+odb   = "build/mcw_part/6_final.odb"
+gds   = "build/mcw_part/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcw_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcw_part_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+
+# The top's pin budget plus 100 ps of top-level wire and repeaters between
+# the pin and the partition edge.
+
+[[timing.port]]
+name      = "ing_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name     = "rdreq_*"
+modes    = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name      = "rdata_*"
+modes     = ["func"]
+output_ns = [0.0, 0.570]
+
+# Spine-side ports meet registers in the top, 0.5 ns away on either side.
+
+[[timing.port]]
+name      = ["desc_*", "epoch*", "gwm*", "infl_*", "rbus_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+optional  = true
+
+[[timing.port]]
+name       = ["scan_*", "test_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+optional   = true
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Liberty copies without the placeholder clock and leakage power, so that
+# power.macro_mw alone gives each macro's power.
+
+[[macro]]
+name  = "fakeram_256x128"
+lib   = { typical = "build/macros/fakeram_256x128.lib" }
+model = ["macros/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/macros/fakeregfile_128x64.lib" }
+model = ["macros/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
+model = ["macros/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lib   = { typical = "build/macros/fakeram7_256x32.lib" }
+model = ["macros/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# mcw_top.toml : sign-off configuration of the top
+# ----------------------------------------------------------------------------
+
+include = "signoff/mcw_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mcw_top/1_synth.v"
+odb   = "build/mcw_top/6_final.odb"
+gds   = "build/mcw_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcw_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcw_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "mcw_part"
+lef  = "build/mcw_part/views/mcw_part.lef"
+gds  = "build/mcw_part/6_final.gds"
+lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+lib   = { typical = "build/macros/fakeram_256x128.lib" }
+model = ["macros/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/macros/fakeregfile_128x64.lib" }
+model = ["macros/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
+model = ["macros/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lib   = { typical = "build/macros/fakeram7_256x32.lib" }
+model = ["macros/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mgmt_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_mgmt.request*", "u_reg_core.acknowledge*"]
+reason = "four-phase level handshake of the register port"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
