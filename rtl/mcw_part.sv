@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mcw_part #(
-  parameter int DESC_DEPTH = 32
+  parameter int DESC_DEPTH = 27
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -48,7 +48,7 @@ output_ns = [0.0, 0.570]
 # Spine-side ports meet registers in the top, 0.5 ns away on either side.
 
 [[timing.port]]
-name      = ["desc_*", "epoch*", "gwm*", "infl_*", "rbus_*"]
+name      = ["desc_*", "epoch*", "gwm*", "infl_*", "rbus_*", "core_rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]

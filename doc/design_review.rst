@@ -1,0 +1,137 @@
+..  --------------------------------------------------------------------------
+..  design_review.rst : review findings, fixes and covers
+..  --------------------------------------------------------------------------
+
+=========================
+Naknek-MCW design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed by reading it against the requirements, and concrete
+cases were worked through it step by step. Each failing case found, its
+severity, its fix and the test or run that covers it are listed in the table
+below. Sections named are those of the specification unless the interface
+specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - A partition drops a descriptor's epoch from its in-flight report when
+       it hands the descriptor to the spine. Before the reader reflects it,
+       the scanner frees the buffer and a new cell overwrites it.
+     - serious
+     - The handed-off epoch stays in the in-flight report for N = 24 cycles
+       through a delay line (section 6.4).
+     - ``model/murphi/mcw_pipe.m``, +test=readers
+   * - R2
+     - With the block idle, a cell is stamped just before the epoch steps,
+       and ``gwm`` passes that stamp before the partition's report reaches
+       the tree.
+     - serious
+     - The in-flight report is valid outside reset and BIST and is the
+       current stamp when nothing older is held. Ages are clamped at zero.
+     - ``model/murphi/mcw_pipe.m``, +test=epoch
+   * - R3
+     - After a core reset alone, a reader still reports an old high epoch,
+       so every buffer stamped from 0 looks older and is freed.
+     - serious
+     - Readers void descriptors at a core reset, and the block ignores
+       ``wm_valid[q]`` until it has sent port q a descriptor.
+     - ``model/murphi/mcw_msg.m``, +test=resets
+   * - R4
+     - BIST starts with descriptors queued or held by readers, then resets
+       the free lists, so new cells overwrite buffers that are still named.
+       The group table holds March data afterwards.
+     - serious
+     - A BIST start drains the partition first, the scanner stops, and the
+       ingress-enable bit holds ``ing_ready`` at 0 until the table is
+       written again.
+     - +test=bist on RTL and on the final netlist
+   * - R5
+     - The top leaves core reset before the partitions, so a read in the
+       first cycle after reset is lost and a register write can be
+       acknowledged and dropped.
+     - serious
+     - The top takes its core reset from a stage of the partitions' depth.
+       The first accepting cycle of each port is specified.
+     - +test=resets
+   * - R6
+     - The kit's macro Liberty power is counted on top of the IR figures,
+       so sign-off sizes the grid for about 49 mW of macros per partition
+       instead of 16.4 mW.
+     - serious
+     - The flow and sign-off read Liberty copies with the macro internal and
+       leakage power removed.
+     - partition power report in runs/, planned
+   * - R7
+     - The 1,472 egress and watermark wires need 127% of the tracks in the
+       two channels west of the keep-out.
+     - serious
+     - The buses run on M7 over the south row of columns 0 to 2, and the
+       channels carry repeaters, clocks and resets.
+     - top global-route congestion in runs/, planned
+   * - R8
+     - The watermark budget counted from the input register allows 8
+       cycles from the pins, where the testbench sees the change.
+     - minor
+     - The 7 cycles are counted from the ``wm_`` pins (section 6.3).
+     - +test=workload latency figure and assertion
+   * - R9
+     - With uniform random ports, head-of-line blocking gives about 0.89
+       descriptors per partition per cycle.
+     - minor
+     - None in hardware. The rate is specified for heads that name
+       different ports, and the workload uses such a pattern.
+     - +test=workload, +test=multicast reports its rate
+   * - R10
+     - A stamp and a scan hit one epoch-table row in one cycle, the read
+       returns undefined data, and the row's other buffers may be freed.
+     - minor
+     - The scanner skips that row's decision until the next sweep.
+     - regfile model returning random data, ``model/murphi/mcw_pipe.m``, +test=epoch
+   * - R11
+     - An unbounded step exponent (k = 9) uses all 512 buffers in one epoch
+       and stalls ingress every epoch.
+     - minor
+     - k is limited to 0 to 6 in hardware.
+     - +test=epoch, register write of 7 and a run at k = 6
+   * - R12
+     - The regfiles of the control column reach 4.3 to 5.1 W/mm2, more than
+       twice the cell banks.
+     - minor
+     - Straps over the control column are planned and it is a listed hot
+       spot.
+     - partition IR maps in runs/, planned
+   * - R13
+     - The drop along the partition's M6 straps between M7 landings is
+       counted at neither level, since the shares of 0.4% and 2.0% assume
+       ideal pins.
+     - serious
+     - The partition's IR run is fed only at the M7 landing pattern of its
+       top position, the sparsest one. Open until the grids exist.
+     - partition IR run in runs/, planned
+   * - R14
+     - BIST starts while a cell is still in the ingress skid buffer,
+       because ``ing_ready`` is registered and one more cell can arrive.
+     - serious
+     - BIST starts only after ``ing_ready`` has been 0 for a cycle and the
+       skid buffer, write and lookup stages are empty (interface
+       specification, section 8).
+     - +test=bist
+   * - R15
+     - A short core reset lets the core see a register request again after
+       it was acknowledged just before the reset, so the write is repeated.
+     - serious
+     - The management side latches the acknowledge and withdraws the
+       request in the same cycle, and the core reset lasts at least 64
+       cycles (interface specification, sections 2 and 7.2).
+     - +test=resets

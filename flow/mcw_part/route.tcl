@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# route.tcl : writer partition detailed route
+# ----------------------------------------------------------------------------
+
+source flow/mcw_part/setup.tcl
+
+set ::clock_tree_built 1
+read_stage $build/5_1_grt.odb $sdc_func $test_ports
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+  error "no global route in 5_1_grt.odb"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer    $max_routing_layer \
+  -output_drc           $build/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+write_db $build/5_2_route.odb

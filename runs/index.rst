@@ -1,0 +1,36 @@
+..  --------------------------------------------------------------------------
+..  index.rst : table of layout runs
+..  --------------------------------------------------------------------------
+
+==========
+Runs table
+==========
+
+1. Table
+========
+
+Every layout run that decided something is listed in the table below. Slack
+is in ps at SS (setup) and FF (hold) with ideal clocks before the clock tree,
+area is the standard-cell area without taps and macros, and a dash marks a
+figure that the stage does not give. Figures resting on the typical-only
+SRAM views are estimates.
+
+=====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
+Run    Level     Stage       WNS      TNS       Hold      Overflow  DRC  Area    Record
+=====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
+P1     mcw_part  placement   -155.6   -2583.4   -1.4      \-        \-   2906    part_place_p1_p3.rst
+P2     mcw_part  placement   -188.2   -2606.8   2.8       \-        \-   2999    part_place_p1_p3.rst
+P3     mcw_part  placement   -1.1     -15.4     2.1       \-        \-   3018    part_place_p1_p3.rst
+=====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
+
+2. Cell counts
+==============
+
+The cell counts after the first synthesis are given in the table below. They
+set the descriptor queue depth (record ``desc_depth.rst``).
+
+========  ===========  ======  =====  ==========
+Level     DESC_DEPTH   Cells   Flops  Plan
+========  ===========  ======  =====  ==========
+mcw_part  32           21,366  3,570  21,000
+========  ===========  ======  =====  ==========
