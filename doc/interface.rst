@@ -276,9 +276,13 @@ address with no register is acknowledged, reads 0 and writes nothing.
 
 The management side latches the acknowledge and withdraws its request to the
 core in the same mgmt_clk cycle, so a core reset that follows an acknowledge
-never repeats the access. An access that the core has not acknowledged when
-core_rst_n is asserted is performed after the core leaves reset, on the reset
-state. Register requests that reach the core while it is in reset wait.
+never repeats the access. An access that the core has performed when core_rst_n is
+asserted is acknowledged, during the reset or after it. An access that it has
+not performed is performed after the core leaves reset, on the reset state.
+Every access is therefore performed exactly once. A partition access counts
+as performed from the cycle in which it reaches the partition's registers or
+group table. Register requests that reach the core while it is in reset
+wait.
 
 7.3 Register map
 ----------------

@@ -39,7 +39,7 @@ $(PART)/1_synth.v: $(PART)/synth.key
 
 
 PART_ENV = PART_BUILD=$(PART) PLATFORM=$(PLATFORM) THREADS=$(THREADS) \
-           SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" VT_LIST="$(VT_LIST)"
+           SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" VT_LIST="$(VT_LIST)"
 
 $(PART)/floorplan.key: FORCE $(PART)/1_synth.v $(PART_SDC) $(PART_SCRIPTS) flow/mcw_part/floorplan.tcl flow/mcw_part/pdn.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
@@ -108,7 +108,8 @@ $(PART)/6_final.gds: $(PART)/6_final.def $(PART)/klayout.lyt
 # stage when the top needs them first (PART_VIEW_SOURCE=3_place).
 PART_VIEW_SOURCE ?= 6_final
 PART_VIEW_INPUTS := $(PART)/$(PART_VIEW_SOURCE).odb $(if $(filter 6_%,$(PART_VIEW_SOURCE)),$(PART)/$(PART_VIEW_SOURCE).spef)
-PART_VIEWS       := $(PART)/views/mcw_part.lef $(PART)/views/mcw_part_slow.lib $(PART)/views/mcw_part_fast.lib
+PART_VIEWS       := $(PART)/views/mcw_part.lef $(PART)/views/mcw_part_slow.lib $(PART)/views/mcw_part_typical.lib \
+                    $(PART)/views/mcw_part_fast.lib
 
 .PHONY: mcw_part-views
 mcw_part-views: $(PART_VIEWS)
@@ -116,7 +117,7 @@ mcw_part-views: $(PART_VIEWS)
 $(PART)/views.key: FORCE $(PART_VIEW_INPUTS) $(PART_SDC) $(PART_SCRIPTS) flow/mcw_part/views.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST) $(PART_VIEW_SOURCE))
 
-$(PART)/views/mcw_part_%.lib: $(PART)/views.key
+$(PART)/views/mcw_part_%.lib: $(PART)/views.key $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(@D)
 	$(PART_ENV) VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(PART)/views_$*.log flow/mcw_part/views.tcl

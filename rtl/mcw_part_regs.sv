@@ -70,16 +70,20 @@ module mcw_part_regs (
     if (!reset_n) begin
       access        <= 1'b0;
       group_cycle   <= 1'b0;
-      respond       <= 1'b0;
       respond_group <= 1'b0;
-      rbus_ack      <= 1'b0;
     end else begin
       access        <= rbus_req;
       group_cycle   <= rbus_req && rbus_addr == GROUP_DATA && !bist_running;
-      respond       <= access;
       respond_group <= group_cycle && !access_write;
-      rbus_ack      <= respond;
     end
+  end
+
+  // The answer runs on through a core reset. An access that has reached the
+  // group table is then acknowledged, because the table keeps the write and a
+  // repeat after the reset would write a second entry.
+  always_ff @(posedge clock) begin
+    respond  <= access;
+    rbus_ack <= respond;
   end
 
   always_ff @(posedge clock) begin
@@ -174,9 +178,7 @@ module mcw_part_regs (
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      rbus_rdata <= 32'd0;
-    end else if (respond) begin
+    if (respond) begin
       rbus_rdata <= read_value;
     end
   end

@@ -45,11 +45,9 @@ module mcw_top_crossbar (
   // Arbiters
   // ==========================================================================
 
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      for (int p = 0; p < 8; p++) begin
-        request[q][p] = head_valid[p] && head_port[p] == 5'(q);
-      end
+  for (genvar q = 0; q < 32; q++) begin : g_request
+    for (genvar p = 0; p < 8; p++) begin : g_head
+      assign request[q][p] = head_valid[p] && head_port[p] == 5'(q);
     end
   end
 

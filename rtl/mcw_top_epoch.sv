@@ -17,9 +17,11 @@ module mcw_top_epoch (
   localparam logic [15:0] GUARD_BAND     = 16'd31744;
   localparam logic [5:0]  RESET_INTERVAL = 6'd15;
 
-  logic [5:0] prescale;
-  logic [5:0] interval;
-  logic       step;
+  logic [5:0]  prescale;
+  logic [5:0]  interval;
+  logic        step;
+  logic [15:0] distance;
+  logic        in_guard;
 
   // Step timing
   // The interval is reloaded at each step, so a new exponent takes effect
@@ -41,17 +43,22 @@ module mcw_top_epoch (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       epoch <= '0;
-    end else if (step && !epoch_held) begin
+    end else if (step && !in_guard) begin
       epoch <= epoch + 16'd1;
     end
   end
 
   // Guard band
+  // The hold is decided on the current count, not on a registered flag, so
+  // that a step in the cycle after the band is reached cannot pass it.
+  assign distance = epoch - gwm;
+  assign in_guard = distance >= GUARD_BAND;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       epoch_held <= 1'b0;
     end else begin
-      epoch_held <= epoch - gwm >= GUARD_BAND;
+      epoch_held <= in_guard;
     end
   end
 

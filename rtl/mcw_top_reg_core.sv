@@ -135,10 +135,14 @@ module mcw_top_reg_core (
   // A raised acknowledge and its data are kept through a core reset until the
   // request falls. Clearing them would let the management side miss the
   // acknowledge and repeat an access that was already performed.
+  // A partition answer that is still on its way when the reset arrives also
+  // raises it, since that access has been performed.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      acknowledge <= hold;
-      if (!hold) begin
+      acknowledge <= hold || partition_ack;
+      if (partition_ack) begin
+        read_data <= partition_rdata;
+      end else if (!hold) begin
         read_data <= '0;
       end
     end else if (done) begin
@@ -195,11 +199,7 @@ module mcw_top_reg_core (
 
   // Answer register at the spine end
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      partition_ack <= 1'b0;
-    end else begin
-      partition_ack <= |rbus_ack;
-    end
+    partition_ack <= |rbus_ack;
   end
 
   // One partition answers at a time

@@ -78,11 +78,9 @@ module mcw_top_watermark (
   assign input_epoch = {partition_epoch, reader_epoch};
 
   // An age of 2^15 or more is an epoch ahead of the counter and counts as 0
-  always_comb begin
-    for (int i = 0; i < INPUTS; i++) begin
-      difference[i] = epoch - input_epoch[i];
-      age[i]        = input_valid[i] && !difference[i][15] ? difference[i][14:0] : 15'd0;
-    end
+  for (genvar i = 0; i < INPUTS; i++) begin : g_age
+    assign difference[i] = epoch - input_epoch[i];
+    assign age[i]        = input_valid[i] && !difference[i][15] ? difference[i][14:0] : 15'd0;
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_level1

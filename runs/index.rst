@@ -32,5 +32,5 @@ set the descriptor queue depth (record ``desc_depth.rst``).
 ========  ===========  ======  =====  ==========
 Level     DESC_DEPTH   Cells   Flops  Plan
 ========  ===========  ======  =====  ==========
-mcw_part  32           21,366  3,570  21,000
+mcw_part  27           21,006  3,420  21,000
 ========  ===========  ======  =====  ==========

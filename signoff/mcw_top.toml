@@ -30,7 +30,7 @@ sdc  = ["constraints/mcw_top_shift.sdc"]
 name = "mcw_part"
 lef  = "build/mcw_part/views/mcw_part.lef"
 gds  = "build/mcw_part/6_final.gds"
-lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
+lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", typical = "build/mcw_part/views/mcw_part_typical.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -106,16 +106,50 @@ proc stitch_scan_chains {count in_bus out_bus band_height file} {
       puts $handle "  [$inst getName]"
     }
 
-    # The RTL ties the scan output low until the chain is stitched.
+    # The RTL ties the scan output low until the chain is stitched. The tie
+    # and its buffer go with the old net, or the netlist would name that net
+    # after the port and give the port two drivers.
     set out [$block findBTerm "$out_bus\[$chain\]"]
-    if {[$out getNet] ne "NULL"} {
+    set old [$out getNet]
+    if {$old ne "NULL"} {
       $out disconnect
+      remove_dead_drivers $old
     }
     $out connect $previous
   }
   close $handle
   remove_unloaded_ties
   puts "scan: $count chains of $total flops"
+}
+
+# Removes a net that nothing reads, with the cells that drive only it, and
+# walks on up through their inputs.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
 }
 
 proc remove_unloaded_ties {} {

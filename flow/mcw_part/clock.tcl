@@ -67,16 +67,25 @@ proc ungated_clock_net {net clock_port} {
 }
 
 # The registers beside the macros sit behind clock gates, so the ungated
-# tree has no leaf near most macros. Each macro gets a buffer of its own,
-# fed from the nearest branch of the ungated tree (a net that drives further
-# tree buffers) and placed beside that branch's driver, so that it drives
-# the long wire to the macro itself. Branch plus buffer plus wire lands
-# close to the registers' leaf arrival.
-proc attach_macro_clocks {pins clock_port buffer_master} {
+# tree has no leaf near most macros. Each macro gets a pair of buffers of
+# its own: a driver at a tap of the ungated tree, which drives the long wire,
+# and a second buffer at the macro's clock pins, which drives their 25 fF
+# each.
+# The macro should be clocked ahead of the registers' mean arrival by the
+# lead at the slow corner: that relieves the 50 ps hold of its inputs, and
+# its outputs, read by registers, take it as setup margin. The tap is the
+# tree net, before the target arrival, that is best by its arrival's
+# distance from the target plus half a picosecond per micron of wire.
+proc attach_macro_clocks {pins clock clock_port lead chain_delay} {
   set block [ord::get_db_block]
+  set_propagated_clock [get_clocks $clock]
+  estimate_parasitics -placement
+  set tap_target [expr {[mean_clock_arrival $clock slow] - $lead - $chain_delay}]
+
+  set tree_buffer {^(clkbuf|delaybuf)}
   set branches {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![regexp $tree_buffer [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -84,14 +93,24 @@ proc attach_macro_clocks {pins clock_port buffer_master} {
       continue
     }
     foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [string match clkbuf* [[$sink getInst] getName]]} {
+      if {[$sink isInputSignal] && [regexp $tree_buffer [[$sink getInst] getName]]} {
         lassign [$inst getLocation] x y
-        lappend branches [list $x $y $net]
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        lappend branches [list $x $y $net $arrival]
         break
       }
     }
   }
-  if {![llength $branches]} {
+  set early {}
+  foreach branch $branches {
+    if {[lindex $branch 3] <= $tap_target} {
+      lappend early $branch
+    }
+  }
+  if {![llength $early]} {
+    set early [lrange [lsort -real -index 3 $branches] 0 0]
+  }
+  if {![llength $early]} {
     error "no branch net in the ungated clock tree"
   }
 
@@ -99,7 +118,8 @@ proc attach_macro_clocks {pins clock_port buffer_master} {
   foreach iterm $pins {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
   }
-  set master [[ord::get_db] findMaster $buffer_master]
+  set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set pin_master    [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   dict for {macro_name macro_pins} $by_macro {
     set sum_x 0
     set sum_y 0
@@ -112,31 +132,38 @@ proc attach_macro_clocks {pins clock_port buffer_master} {
     set pin_y [expr {$sum_y / [llength $macro_pins]}]
 
     set best ""
-    set best_distance 0
-    foreach branch $branches {
-      lassign $branch x y net
+    foreach branch $early {
+      lassign $branch x y net arrival
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
+      set cost [expr {$tap_target - $arrival + 0.5 * [microns $distance]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $branch
+        set best_cost $cost
         set best_distance $distance
-        set best_x $x
-        set best_y $y
       }
     }
+    lassign $best tap_x tap_y tap_net tap_arrival
 
     set name [string map {. _ / _} $macro_name]
-    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
-    set net [odb::dbNet_create $block clknet_macro_$name]
+    set driver [odb::dbInst_create $block $driver_master clkbuf_macro_drive_$name]
+    set buffer [odb::dbInst_create $block $pin_master clkbuf_macro_$name]
+    set wire [odb::dbNet_create $block clknet_macro_drive_$name]
+    set net  [odb::dbNet_create $block clknet_macro_$name]
+    $wire setSigType CLOCK
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$driver findITerm A] connect $tap_net
+    [$driver findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
     [$buffer findITerm Y] connect $net
     foreach iterm $macro_pins {
       $iterm connect $net
     }
-    $buffer setLocation $best_x $best_y
+    $driver setLocation $tap_x $tap_y
+    $driver setPlacementStatus PLACED
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s on its own buffer, fed from %s %.1f um away" \
-      $macro_name [$best getName] [microns $best_distance]]
+    puts [format "clock: %s from %s (%.0f ps slow, target %.0f), %.1f um away" \
+      $macro_name [$tap_net getName] $tap_arrival $tap_target [microns $best_distance]]
   }
 }
 

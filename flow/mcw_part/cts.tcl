@@ -21,6 +21,11 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 25
 
+# Macros lead the registers' mean arrival by 30 ps at the slow corner. The
+# two buffers and the wire between them take about 90 ps there.
+set macro_clock_lead  30
+set macro_clock_chain 90
+
 set macro_clocks [detach_macro_clocks core_clk]
 
 clock_tree_synthesis \
@@ -31,7 +36,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
-attach_macro_clocks $macro_clocks core_clk BUFx8_ASAP7_75t_L
+attach_macro_clocks $macro_clocks core_clk core_clk $macro_clock_lead $macro_clock_chain
 estimate_parasitics -placement
 repair_clock_nets
 

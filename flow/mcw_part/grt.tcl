@@ -27,9 +27,12 @@ append_clock_figures core_clk $build/grt_routed.figures
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
+# Detailed routing took 7 ps of hold at the fast corner and up to 6 ps of
+# slew beyond the routed estimates, so both margins are wider here than
+# after the tree.
+set hold_margin 14
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt

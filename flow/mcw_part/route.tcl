@@ -7,6 +7,7 @@ source flow/mcw_part/setup.tcl
 set ::clock_tree_built 1
 read_stage $build/5_1_grt.odb $sdc_func $test_ports
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 if {![grt::have_routes]} {
   error "no global route in 5_1_grt.odb"
@@ -17,8 +18,6 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -output_drc           $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

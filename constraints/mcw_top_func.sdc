@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# mcw_top_func.sdc : mcw_top functional mode, in ps and fF
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set core_period 943
+set mgmt_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name mgmt_clk -period $mgmt_period [get_ports mgmt_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds scan shift and the test bypass of the reset
+# synchronizers off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+# The partition views are written at each corner, so no instance at this
+# level rests on a typical-only view.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside      [at_mean_arrival core_clk]
+set mgmt_outside [at_mean_arrival mgmt_clk]
+
+# Ingress, north edge
+set_input_delay  {*}$outside -max 425 [get_ports {ing_valid[*] ing_group[*] ing_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {ing_valid[*] ing_group[*] ing_data[*]}]
+set_output_delay {*}$outside -max 425 [get_ports {ing_ready[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {ing_ready[*]}]
+
+# Descriptors and read requests, south edge
+set_output_delay {*}$outside -max 380 [get_ports {desc_valid[*] desc_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {desc_valid[*] desc_data[*]}]
+set_input_delay  {*}$outside -max 380 [get_ports {rdreq_valid[*] rdreq_buf[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {rdreq_valid[*] rdreq_buf[*]}]
+
+# Read data and watermarks, south edge
+set_output_delay {*}$outside -max 470 [get_ports {rdata_valid[*] rdata_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {rdata_valid[*] rdata_data[*]}]
+set_input_delay  {*}$outside -max 470 [get_ports {wm_valid[*] wm_epoch[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {wm_valid[*] wm_epoch[*]}]
+
+# Register port, west edge
+set_input_delay  {*}$mgmt_outside -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$mgmt_outside -min 0    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$mgmt_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$mgmt_outside -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Both resets assert asynchronously and are released through two-stage
+# synchronizers, so the raw port is bounded to one core period and has no
+# hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Scan enable holds every chain off in functional mode, so the chain ports
+# carry no data here. They run from the west edge to partitions up to 700 um
+# away and are timed in shift mode only.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]
+
+# ============================================================================
+# Register port crossings
+# ============================================================================
+
+# The request enters the core through a two-flop synchronizer. One core period
+# bounds its wire so that the first stage has the rest of the cycle to settle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_cells {u_reg_core.u_request_sync.first_stage*}]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_cells {u_reg_core.u_request_sync.first_stage*}]
+
+# Address, data and direction are held from one mgmt_clk edge before the
+# request rises until the acknowledge returns, and the core samples them two
+# synchronizer stages later. One core period keeps them settled by then.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_cells {u_reg_core.command_*}]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_cells {u_reg_core.command_*}]
+
+# The acknowledge returns through a two-flop synchronizer on mgmt_clk
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_reg_mgmt.u_acknowledge_sync.first_stage*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_reg_mgmt.u_acknowledge_sync.first_stage*}]
+
+# Read data is held while the acknowledge is high and is sampled only after
+# the synchronized acknowledge, at least two mgmt_clk edges later.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_reg_mgmt.reg_rdata*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_reg_mgmt.reg_rdata*}]

@@ -1,0 +1,176 @@
+# ----------------------------------------------------------------------------
+# place.tcl : top spine guidance, placement and repair
+# ----------------------------------------------------------------------------
+
+source flow/mcw_top/setup.tcl
+
+read_top_stage $build/2_floorplan.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Spine guidance
+# ----------------------------------------------------------------------------
+
+# The spine west of the PLL keep-out holds the register port at its west
+# end, the crossbar as a compact block over the middle of the egress ports,
+# and the watermark tree and epoch counter on both sides of it. Every
+# arbiter reads every partition's head, so a crossbar spread along all 32
+# ports misses the cycle. Port buffers and the reset copies stay free.
+set north_row    [find_instance mcw_part u_part0]
+set south_row    [find_instance mcw_part u_part4]
+set spine_bottom [microns [[$south_row getBBox] yMax]]
+set spine_top    [microns [[$north_row getBBox] yMin]]
+set keepout_west [microns [[[lindex [$block getBlockages] 0] getBBox] xMin]]
+
+proc spine_region {name spans units} {
+  global block spine_bottom spine_top
+  set region [odb::dbRegion_create $block $name]
+  foreach span $spans {
+    odb::dbBox_create $region [dbu [lindex $span 0]] [dbu $spine_bottom] [dbu [lindex $span 1]] [dbu $spine_top]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] .] 0] in $units} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no cell of $units for region $name"
+  }
+  puts "place: $count cells in $name, x [join $spans {, }] um"
+}
+
+set crossbar_west [expr {[microns [[[find_instance mcw_part u_part5] getBBox] xMin]] + 10.0}]
+set crossbar_east [expr {$crossbar_west + $crossbar_width}]
+spine_region register_port [list [list 0.0 $register_port_end]] {u_reg_core u_reg_mgmt}
+spine_region crossbar [list [list $crossbar_west $crossbar_east]] {u_crossbar}
+spine_region watermark [list [list $register_port_end $crossbar_west] [list $crossbar_east [expr {$keepout_west - 2.0}]]] \
+  {u_watermark u_epoch}
+
+# Cells that repair adds join no group and may stand over a partition, where
+# no row is. Before each legalization, a cell over a partition moves just
+# past the partition's nearest edge, and a cell in a region's box joins that
+# region's group, since the legalizer keeps other cells out of a region.
+proc settle_new_cells {} {
+  set block [ord::get_db_block]
+  set gap [dbu 1.5]
+  set partitions [lmap inst [find_instances mcw_part * 8] {$inst getBBox}]
+  set moved 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $partitions {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set west  [expr {$x - [$box xMin]}]
+      set east  [expr {[$box xMax] - $x}]
+      set south [expr {$y - [$box yMin]}]
+      set north [expr {[$box yMax] - $y}]
+      set nearest [tcl::mathfunc::min $west $east $south $north]
+      if {$nearest == $west} {
+        set x [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}]
+      } elseif {$nearest == $east} {
+        set x [expr {[$box xMax] + $gap}]
+      } elseif {$nearest == $south} {
+        set y [expr {[$box yMin] - $gap - [[$inst getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "place: $moved new cells moved off partitions, $joined joined a region"
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Synthesis buffers are dropped for the placer's own repair.
+remove_buffers
+
+# The timing-driven mode diverged on this floorplan (GPL-0305), so cells are
+# placed by wire length and timing is repaired after it.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Each copy of the last reset stage stands beside the reset pin of the
+# partition that it drives, below the pin, where the spine or the south
+# channel lies.
+foreach partition [find_instances mcw_part * 8] {
+  set pin  [$partition findITerm core_rst_n]
+  set copy [[[$pin getNet] getFirstOutput] getInst]
+  set box  [$pin getBBox]
+  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {[$box yMin] - [dbu 1.5] - [[$copy getMaster] getHeight]}]
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+repair_design -slew_margin 10 -cap_margin 10
+
+settle_new_cells
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Ideal clocks until the tree is built.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+settle_new_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports and save
+# ----------------------------------------------------------------------------
+
+file mkdir $build/reports
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/place_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $build/reports/place_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt
+report_figures place $build/place.figures
+
+set figures [design_figures]
+if {[dict get $figures slvt_pct] > $max_slvt_pct} {
+  puts "WARNING: SLVT at [format %.1f [dict get $figures slvt_pct]]% of cells, above $max_slvt_pct%"
+}
+
+write_db $build/3_place.odb
+write_verilog $build/3_place.v
