@@ -56,7 +56,8 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist"
     ],
     "timescale": "1ns/1ps"
   },

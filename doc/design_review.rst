@@ -31,7 +31,7 @@ specification is named.
      - serious
      - The handed-off epoch stays in the in-flight report for N = 24 cycles
        through a delay line (section 6.4).
-     - ``model/murphi/mcw_pipe.m``, +test=readers
+     - ``model/murphi/mcw_pipe.m``, +test=collide (held buffers, slowest legal readers)
    * - R2
      - With the block idle, a cell is stamped just before the epoch steps,
        and ``gwm`` passes that stamp before the partition's report reaches
@@ -39,14 +39,14 @@ specification is named.
      - serious
      - The in-flight report is valid outside reset and BIST and is the
        current stamp when nothing older is held. Ages are clamped at zero.
-     - ``model/murphi/mcw_pipe.m``, +test=epoch
+     - ``model/murphi/mcw_pipe.m``, +test=epoch_k0 and +test=epoch_k6 (sparse traffic at k = 0 and 4)
    * - R3
      - After a core reset alone, a reader still reports an old high epoch,
        so every buffer stamped from 0 looks older and is freed.
      - serious
      - Readers void descriptors at a core reset, and the block ignores
        ``wm_valid[q]`` until it has sent port q a descriptor.
-     - ``model/murphi/mcw_msg.m``, +test=resets
+     - ``model/murphi/mcw_msg.m``, +test=core_reset
    * - R4
      - BIST starts with descriptors queued or held by readers, then resets
        the free lists, so new cells overwrite buffers that are still named.
@@ -55,7 +55,7 @@ specification is named.
      - A BIST start drains the partition first, the scanner stops, and the
        ingress-enable bit holds ``ing_ready`` at 0 until the table is
        written again.
-     - +test=bist on RTL and on the final netlist
+     - +test=bist on RTL and in gate simulation of the final partition netlist
    * - R5
      - The top leaves core reset before the partitions, so a read in the
        first cycle after reset is lost and a register write can be
@@ -63,7 +63,7 @@ specification is named.
      - serious
      - The top takes its core reset from a stage of the partitions' depth.
        The first accepting cycle of each port is specified.
-     - +test=resets
+     - +test=core_reset, +test=core_sweep, +test=mgmt_sweep
    * - R6
      - The kit's macro Liberty power is counted on top of the IR figures,
        so sign-off sizes the grid for about 49 mW of macros per partition
@@ -91,19 +91,19 @@ specification is named.
      - minor
      - None in hardware. The rate is specified for heads that name
        different ports, and the workload uses such a pattern.
-     - +test=workload, +test=multicast reports its rate
+     - +test=workload, +test=random reports its rate
    * - R10
      - A stamp and a scan hit one epoch-table row in one cycle, the read
        returns undefined data, and the row's other buffers may be freed.
      - minor
      - The scanner skips that row's decision until the next sweep.
-     - regfile model returning random data, ``model/murphi/mcw_pipe.m``, +test=epoch
+     - regfile model returning random data, ``model/murphi/mcw_pipe.m``, +test=epoch_k0
    * - R11
      - An unbounded step exponent (k = 9) uses all 512 buffers in one epoch
        and stalls ingress every epoch.
      - minor
      - k is limited to 0 to 6 in hardware.
-     - +test=epoch, register write of 7 and a run at k = 6
+     - +test=epoch_k6, register write of 7 and a run at k = 6
    * - R12
      - The regfiles of the control column reach 4.3 to 5.1 W/mm2, more than
        twice the cell banks.
@@ -134,4 +134,22 @@ specification is named.
      - The management side latches the acknowledge and withdraws the
        request in the same cycle, and the core reset lasts at least 64
        cycles (interface specification, sections 2 and 7.2).
-     - +test=resets
+     - +test=core_reset (acknowledged write not repeated), +test=core_sweep
+   * - R16
+     - A register write that has reached a partition's group table when a
+       core reset arrives loses its acknowledge, so the management side
+       repeats it after the reset and the table holds two written entries.
+       Found by the testbench, not by the review.
+     - minor
+     - The partition's answer and the top's answer register run through
+       the reset, and an answer in flight raises the acknowledge (interface
+       specification, section 7.2).
+     - +test=core_sweep
+   * - R17
+     - The testbench fails when the RTL is simulated as Yosys reads it
+       (buffers freed while descriptors are outstanding), while it passes on
+       the RTL in Verilator and on the partition's synthesized and final
+       netlists. Found by the sign-off command's mutant stage.
+     - open
+     - Cause not found. Listed in signoff/pending, so no mutant is judged.
+     - mutants, open
