@@ -41,6 +41,9 @@ set_timing_derate -late  -net_delay  1.05
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_transition -clock_path 150 [all_clocks]
+set_max_fanout 32 [current_design]
 
 # ============================================================================
 # Port budgets
@@ -88,11 +91,12 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 # Scan ports
 # ============================================================================
 
-# Scan enable holds every chain off in functional mode, so the chain ports
-# carry no data here. They run from the west edge to partitions up to 700 um
-# away and are timed in shift mode only.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+set scan_in_ports  [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max [expr {0.4 * $core_period}] $scan_in_ports
+set_input_delay  {*}$outside -min 0                            $scan_in_ports
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $scan_out_ports
+set_output_delay {*}$outside -min 0                            $scan_out_ports
 
 # ============================================================================
 # Register port crossings
