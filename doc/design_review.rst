@@ -153,3 +153,12 @@ specification is named.
      - open
      - Cause not found. Listed in signoff/pending, so no mutant is judged.
      - mutants, open
+   * - R18
+     - While a partition runs BIST its in-flight term was invalid, so the
+       watermark could reach the counter and pass the stamp of the first
+       cells written after the BIST, freeing them while their descriptors
+       were queued. Found by the message model, not by the testbench.
+     - serious
+     - The term stays valid through the BIST with the stamp epoch
+       (interface specification, sections 5.6 and 8).
+     - ``model/murphi/mcw_msg.m``; no testbench case yet

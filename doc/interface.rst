@@ -217,10 +217,14 @@ was full.
 -------------------
 
 Each partition reports ``infl_valid`` and ``infl_epoch`` to the watermark
-minimum. Outside reset and BIST, ``infl_valid`` is 1 and ``infl_epoch`` is
+minimum. Outside reset, ``infl_valid`` is 1 and ``infl_epoch`` is
 the oldest epoch among cells written and not yet fully replicated,
 descriptors in the partition, and descriptors handed to the top in the last
 ``N = 24`` cycles. With none of these, it is the partition's current epoch.
+The term stays valid while the BIST runs, so that the global watermark never
+passes the epoch of the first cells written after it. The hold N must be at
+least 18, which is two cycles per partition in the round robin plus the
+partition's and the tree's input registers, so N = 24 leaves 6 cycles.
 
 6. Watermark and epoch
 ======================
@@ -341,8 +345,8 @@ reflected by its reader, the last condition also means that the top's skid
 buffer holds none of the partition's descriptors.
 
 While the BIST runs, BIST_STATUS[1] is 1, the partition accepts no cell,
-ignores read requests, issues no descriptor and frees no buffer, and
-``infl_valid`` is 0. CTRL[0] stays 0 from the start until the BIST ends, and
+ignores read requests, issues no descriptor and frees no buffer. Its
+in-flight term stays valid (section 5.6). CTRL[0] stays 0 from the start until the BIST ends, and
 writes to it have no effect in that time. The BIST runs March C- on all eight macros at once and
 takes at most 3,000 cycles. When it ends, BIST_STATUS shows done, pass (no
 fail bit set) and the fail bits, the free lists and in-use bits are set as

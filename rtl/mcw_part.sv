@@ -315,7 +315,6 @@ module mcw_part #(
   ) u_inflight (
     .clock         (core_clk),
     .reset_n       (core_rst_n),
-    .running       (running),
     .stamp         (stamp),
     .handoff       (handoff),
     .handoff_epoch (desc_data[15:0]),

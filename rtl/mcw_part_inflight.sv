@@ -7,7 +7,6 @@ module mcw_part_inflight #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        running,
   input  logic [15:0] stamp,
   input  logic        handoff,
   input  logic [15:0] handoff_epoch,
@@ -71,12 +70,14 @@ module mcw_part_inflight #(
     end
   end
 
+  // The term stays valid through BIST with the stamp epoch. Dropped, it lets
+  // gwm pass the epoch that the first cells after the BIST are stamped with.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       infl_valid <= 1'b1;
       infl_epoch <= 16'd0;
     end else begin
-      infl_valid <= !running;
+      infl_valid <= 1'b1;
       infl_epoch <= oldest;
     end
   end

@@ -17,6 +17,7 @@ const
   LINK_DEPTH  : 1;
   RESETS      : 1;
 
+  -- deliberately broken variants, selected by VARIANT
   DESIGN              : 0;
   IDLE_INFL_INVALID   : 1;
   RELEASE_AT_HANDOFF  : 2;

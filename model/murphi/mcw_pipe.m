@@ -25,6 +25,7 @@ const
   EPOCH_STAGES : 2;
   CHECK_DRAIN  : false;
 
+  -- deliberately broken variants, selected by VARIANT
   DESIGN            : 0;
   SHORT_HOLD        : 1;
   NO_ROW_SKIP       : 2;
@@ -625,6 +626,8 @@ begin
   endif;
 
   -- spine skid buffer and round robin
+  -- rr counts the other partitions ahead of this one. A loss moves the
+  -- pointer past only the next of them, which gives the longest wait.
   sent := false;
   for q : port_t do
     n.present[q].valid := false;

@@ -22,6 +22,7 @@ MODEL_VARIANTS := \
   mcw_msg:BIST_WITHOUT_DRAIN:ownership \
   mcw_msg:NO_GUARD_BAND:ownership \
   mcw_pipe:SHORT_HOLD:ownership \
+  mcw_pipe_full:SHORT_HOLD:ownership \
   mcw_pipe:NO_ROW_SKIP:ownership \
   mcw_pipe:IDLE_INFL_INVALID:ownership \
   mcw_pipe:NARROW_GUARD:ownership \
@@ -68,10 +69,15 @@ $(MODEL_BUILD)/mcw_pipe_drain.m: $(MODEL_DIR)/mcw_pipe.m | $(MODEL_BUILD)
 	grep -q '^  LINE_DEPTH *: 2;' $@
 	grep -q '^  CHECK_DRAIN *: true;' $@
 
+# A variant runs on one thread, so its search is breadth first and gives the
+# same shortest counterexample every time. The full-size round robin keeps
+# all threads to stay within the time-out.
 define model_variant_source
-$(MODEL_BUILD)/$(1).$(2).m: $(MODEL_DIR)/$(1).m | $(MODEL_BUILD)
+$(MODEL_BUILD)/$(1).$(2).m: $(MODEL_BUILD)/$(1).m
 	sed 's/^\(  VARIANT *: \)DESIGN;/\1$(2);/' $$< > $$@
 	grep -q '^  VARIANT *: $(2);' $$@
+
+$(if $(filter mcw_pipe_full,$(1)),,$(MODEL_BUILD)/$(1).$(2).c: MODEL_THREADS := 1)
 endef
 
 $(foreach v,$(MODEL_VARIANTS),$(eval $(call model_variant_source,$(word 1,$(subst :, ,$(v))),$(word 2,$(subst :, ,$(v))))))
