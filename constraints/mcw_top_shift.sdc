@@ -37,6 +37,9 @@ set_timing_derate -late  -net_delay  1.05
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_transition -clock_path 150 [all_clocks]
+set_max_fanout 32 [current_design]
 
 # ============================================================================
 # Port budgets

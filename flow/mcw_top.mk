@@ -31,12 +31,12 @@ mcw_top-place:     $(TOP)/3_place.odb
 # ----------------------------------------------------------------------------
 
 $(TOP)/synth.key: FORCE flow/mcw_top/synth.tcl $(TOP_RTL) $(MACRO_LIBS) $(SLOW_LIBS)
-	$(call content_key,$@,flow/mcw_top/synth.tcl $(TOP_RTL) $(MACRO_LIBS),$(TOP_RTL) $(VT_LIST) $(TOP_PERIOD) $(TOP_KEEP))
+	$(call content_key,$@,flow/mcw_top/synth.tcl $(TOP_RTL) $(MACRO_LIBS),$(TOP_RTL) $(VT_LIST) $(TOP_PERIOD) $(TOP_KEEP) mcw_top_reset)
 
 $(TOP)/1_synth.v: $(TOP)/synth.key
 	SYNTH_TOP=mcw_top SYNTH_OUTPUT=$@.tmp SYNTH_REPORTS=$(TOP)/reports SYNTH_PERIOD_PS=$(TOP_PERIOD) \
 	SYNTH_CELL_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_DFF_LIBS="$(filter %SEQ_$(call vt_name,$(firstword $(VT_LIST)))_SS_nldm_220123.lib,$(SLOW_LIBS))" \
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_SOURCES="$(TOP_RTL)" SYNTH_BLACKBOXES="mcw_part" SYNTH_KEEP_MODULES="$(TOP_KEEP)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_SOURCES="$(TOP_RTL)" SYNTH_BLACKBOXES="mcw_part" SYNTH_KEEP_MODULES="$(TOP_KEEP)" SYNTH_KEEP_REGISTERS=mcw_top_reset \
 	FLOW_HOME=$(FLOW_HOME) $(YOSYS) -q -l $(TOP)/synth.log -c flow/mcw_top/synth.tcl
 	mv $@.tmp $@
 

@@ -23,6 +23,7 @@ P2     mcw_part  placement   -188.2   -2606.8   2.8       \-        \-   2999   
 P3     mcw_part  placement   -1.1     -15.4     2.1       \-        \-   3018    part_place_p1_p3.rst
 R1     mcw_part  routed      +5.0     0.0       3.3       0         0    3304    part_route_r1.rst
 S1     mcw_part  sign-off    +3.7     0.0       2.8       0         0    3304    part_route_r1.rst
+T1     mcw_top   placement   -429.2   -85423.1  -163.5    \-        \-   6565    top_place_t1.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -57,6 +57,14 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   }
 }
 
+# Registers copied on purpose
+# The reset pipeline's last stage has a copy for each partition, which
+# synthesis would merge into one.
+yosys proc
+foreach module $::env(SYNTH_KEEP_REGISTERS) {
+  setattr -set keep 1 $module\$*/t:\$*dff*
+}
+
 # Spine units
 # The units that the floorplan guides keep their hierarchy through mapping,
 # and their gates are numbered before they are flattened, so that every cell
