@@ -24,6 +24,7 @@ P3     mcw_part  placement   -1.1     -15.4     2.1       \-        \-   3018   
 R1     mcw_part  routed      +5.0     0.0       3.3       0         0    3304    part_route_r1.rst
 S1     mcw_part  sign-off    +3.7     0.0       2.8       0         0    3304    part_route_r1.rst
 T1     mcw_top   placement   -429.2   -85423.1  -163.5    \-        \-   6565    top_place_t1.rst
+T2     mcw_top   placement   -365.1   -3705.4   13.3      \-        \-   \-      top_place_t1.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

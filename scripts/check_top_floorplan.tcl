@@ -267,7 +267,9 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$edge eq "" || ![llength [$bterm getBPins]]} {
-    puts "      $name has [expr {$edge eq "" ? "no rule" : "no pin"}]"
+    if {$pin_misses < 10} {
+      puts "      $name has [expr {$edge eq "" ? "no rule" : "no pin"}]"
+    }
     incr pin_misses
     continue
   }
@@ -281,8 +283,10 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$ok && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
   }
   if {!$ok} {
-    puts [format "      %s on the %s edge on %s at (%.3f, %.3f), expected %s" $name [pin_side $box] $layer \
-      [um [$box xMin]] [um [$box yMin]] $edge]
+    if {$pin_misses < 10} {
+      puts [format "      %s on the %s edge on %s at (%.3f, %.3f), expected %s" $name [pin_side $box] $layer \
+        [um [$box xMin]] [um [$box yMin]] $edge]
+    }
     incr pin_misses
   }
 }

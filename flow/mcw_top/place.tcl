@@ -15,22 +15,22 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The spine west of the PLL keep-out holds the register port at its west
-# end, the crossbar as a compact block over the middle of the egress ports,
-# and the watermark tree and epoch counter on both sides of it. Every
-# arbiter reads every partition's head, so a crossbar spread along all 32
-# ports misses the cycle. Port buffers and the reset copies stay free.
+# end, the watermark tree and epoch counter next to it, and the crossbar as
+# a compact block over the middle of the egress ports. Every arbiter reads
+# every partition's head, so a crossbar spread along all 32 ports misses the
+# cycle, and the epoch reaches all 40 age subtractors in the cycle, so the
+# watermark tree stays on one side of the crossbar. Port buffers, repeaters
+# and the reset copies stay free.
 set north_row    [find_instance mcw_part u_part0]
 set south_row    [find_instance mcw_part u_part4]
 set spine_bottom [microns [[$south_row getBBox] yMax]]
 set spine_top    [microns [[$north_row getBBox] yMin]]
 set keepout_west [microns [[[lindex [$block getBlockages] 0] getBBox] xMin]]
 
-proc spine_region {name spans units} {
+proc spine_region {name west east units} {
   global block spine_bottom spine_top
   set region [odb::dbRegion_create $block $name]
-  foreach span $spans {
-    odb::dbBox_create $region [dbu [lindex $span 0]] [dbu $spine_bottom] [dbu [lindex $span 1]] [dbu $spine_top]
-  }
+  odb::dbBox_create $region [dbu $west] [dbu $spine_bottom] [dbu $east] [dbu $spine_top]
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -42,15 +42,17 @@ proc spine_region {name spans units} {
   if {!$count} {
     error "no cell of $units for region $name"
   }
-  puts "place: $count cells in $name, x [join $spans {, }] um"
+  puts [format "place: %d cells in %s, x %.3f to %.3f um" $count $name $west $east]
 }
 
 set crossbar_west [expr {[microns [[[find_instance mcw_part u_part5] getBBox] xMin]] + 10.0}]
 set crossbar_east [expr {$crossbar_west + $crossbar_width}]
-spine_region register_port [list [list 0.0 $register_port_end]] {u_reg_core u_reg_mgmt}
-spine_region crossbar [list [list $crossbar_west $crossbar_east]] {u_crossbar}
-spine_region watermark [list [list $register_port_end $crossbar_west] [list $crossbar_east [expr {$keepout_west - 2.0}]]] \
-  {u_watermark u_epoch}
+if {$crossbar_east > $keepout_west} {
+  error "the crossbar region reaches the PLL keep-out"
+}
+spine_region register_port 0.0                $register_port_end {u_reg_core u_reg_mgmt}
+spine_region watermark     $register_port_end $crossbar_west     {u_watermark u_epoch}
+spine_region crossbar      $crossbar_west     $crossbar_east     {u_crossbar}
 
 # Cells that repair adds join no group and may stand over a partition, where
 # no row is. Before each legalization, a cell over a partition moves just
