@@ -5,9 +5,14 @@
 # The tree builder balanced the partitions' clock pins against their views'
 # insertion delay only coarsely: the pins arrived 300 ps apart. The pins
 # therefore leave the clock net for the build, and each partition gets a
-# buffered feed of its own from the clock port. The feeds are delayed to the
-# latest one, and the top's register tree to that arrival plus the
-# partition's own mean insertion delay.
+# buffered feed of its own. A trunk from the clock port to the register
+# tree's root carries both the tree and the feeds, so that the path that
+# they share is credited back in timing (clock reconvergence pessimism);
+# with feeds and tree parting at the port, the derates took 80 ps from
+# every path between the top and a partition (run T5). The feeds are
+# delayed to the latest one, and the top's register tree to the partitions'
+# registers' arrival, the feeds' mean plus the partition's own mean
+# insertion delay, less a lead.
 
 proc detach_partition_clocks {clock_port} {
   set block [ord::get_db_block]
@@ -63,18 +68,36 @@ proc buffer_path {name points step master_name first_net} {
   return $net
 }
 
-# Feeds run along the spine's middle to the partition's column, then to its
-# pin: straight up or down in the north row, and through the channel west of
-# the partition and along the south edge in the south row.
-proc attach_partition_clocks {pins clock_port step master_name spine_middle_dbu} {
+# The trunk runs along the spine's middle from the clock port to the
+# register tree's root; returns the net that its last buffer drives.
+proc build_clock_trunk {clock_port root_x step master_name spine_middle_dbu} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock_port] getNet]
   lassign [pin_center [lindex [[$block findBTerm $clock_port] getBPins] 0]] port_x port_y
+  set points [list [list [expr {$port_x + [dbu 3.0]}] $spine_middle_dbu] [list $root_x $spine_middle_dbu]]
+  set net [buffer_path trunk $points $step $master_name $port_net]
+  puts [format "clock: trunk from the port to x %.3f um" [microns $root_x]]
+  return $net
+}
+
+# Moves the loads of one net to another
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Feeds run from the trunk's end along the spine's middle to the
+# partition's column, then to its pin: straight up or down in the north
+# row, and through the channel west of the partition and along the south
+# edge in the south row.
+proc attach_partition_clocks {pins trunk_net trunk_x step master_name spine_middle_dbu} {
   foreach iterm $pins {
     set inst [$iterm getInst]
     set box  [$inst getBBox]
     lassign [pin_center $iterm] pin_x pin_y
-    set start [list [expr {$port_x + [dbu 3.0]}] $spine_middle_dbu]
+    set start [list $trunk_x $spine_middle_dbu]
     if {$pin_y >= $spine_middle_dbu} {
       set points [list $start [list $pin_x $spine_middle_dbu] [list $pin_x [expr {$pin_y - [dbu 2.0]}]]]
     } else {
@@ -83,7 +106,7 @@ proc attach_partition_clocks {pins clock_port step master_name spine_middle_dbu}
                     [list $pin_x [expr {$pin_y - [dbu 2.0]}]]]
     }
     set name [$inst getName]
-    set net [buffer_path $name $points $step $master_name $port_net]
+    set net [buffer_path $name $points $step $master_name $trunk_net]
     $iterm connect $net
   }
 }
@@ -102,6 +125,15 @@ proc net_driver {net} {
 # The clock arrival at a partition's clock pin at the slow corner, in ps
 proc partition_pin_arrival {inst_name clock_port} {
   return [get_property [get_pins $inst_name/$clock_port] arrival_max_rise]
+}
+
+# The clock arrival at a partition's clock pin at the slow corner, midway
+# between early and late as sign-off measures the registers' mean, in ps
+proc partition_pin_mid_arrival {inst_name clock_port} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $inst_name/$clock_port]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $found core_clk slow]]
 }
 
 # Delay cells at the head of each early feed, one at a time, until every
@@ -146,13 +178,10 @@ proc balance_partition_feeds {clock_port delay_cell tolerance} {
   return [tcl::mathfunc::max {*}[lmap name $names {partition_pin_arrival $name $clock_port}]]
 }
 
-# Delay cells between the clock port and the register tree's roots until
+# Delay cells between the trunk's end and the register tree's roots until
 # the registers' mean arrival reaches the target. Each new cell becomes the
 # root that the next one goes in front of.
-proc delay_register_tree {clock clock_port roots delay_cell target tolerance} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock_port] getNet]
-  lassign [pin_center [lindex [[$block findBTerm $clock_port] getBPins] 0]] port_x port_y
+proc delay_register_tree {clock trunk_net trunk_x trunk_y roots delay_cell target tolerance} {
   set added 0
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
@@ -162,33 +191,13 @@ proc delay_register_tree {clock clock_port roots delay_cell target tolerance} {
     }
     set names [lmap iterm $roots {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     incr added
-    insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -load_pins $names \
+    insert_buffer -buffer_cell $delay_cell -net [$trunk_net getName] -load_pins $names \
       -buffer_name clkdelay_root_$added -net_name clknet_delay_root_$added
     set buffer [net_driver [[lindex $roots 0] getNet]]
-    $buffer setLocation [expr {$port_x + [dbu 4.0]}] $port_y
+    $buffer setLocation $trunk_x $trunk_y
     $buffer setPlacementStatus PLACED
     set roots [list [$buffer findITerm A]]
   }
   puts [format "clock: %d delay cells before the register tree, mean %.1f ps for a target of %.1f ps" \
     $added [mean_clock_arrival $clock slow] $target]
-}
-
-# The partition's insertion delay at the slow corner, midway between the
-# earliest and the latest register that its view gives (min_clock_tree_path
-# and max_clock_tree_path, rising edge). A capture inside the partition is
-# timed from the first and a launch from the second.
-proc partition_insertion_delay {} {
-  set handle [open $::env(PART_LIB_SLOW)]
-  set text [read $handle]
-  close $handle
-  set delays {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $kind;\\s+cell_rise\\(scalar\\) .\\s+values\\(\"(\[0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value]} {
-      error "no $kind in $::env(PART_LIB_SLOW)"
-    }
-    lappend delays $value
-  }
-  puts [format "clock: partition insertion delay %.1f to %.1f ps" {*}$delays]
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }

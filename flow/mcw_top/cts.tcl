@@ -14,28 +14,51 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# The top's registers lead the partitions' registers by this much. In run
+# T5 the worst paths into the partitions (ingress of the south row, the
+# register bus) missed by up to 113 ps, and the worst out of them (the far
+# partition's descriptor into its skid buffer) kept 10 ps; a lead of half
+# the difference leaves both sides the same slack. Hold into the
+# partitions kept 38 ps or more at FF, where the lead counts about 0.6.
+set register_tree_lead 60.0
+
 set partition_clocks [detach_partition_clocks core_clk]
 
+# Long clock wires are repaired once the trunk and the feeds stand, so that
+# the port still drives the tree's root here.
 clock_tree_synthesis \
   -buf_list                     $clock_buffers \
   -root_buf                     $clock_root_buffer \
   -sink_clustering_enable \
   -sink_clustering_size         $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Partition feeds and the register tree's delay
-set register_roots [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms]
+# The trunk ends at the register tree's root, in the spine's middle
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_clk] getNet]
+set register_roots [$port_net getITerms]
+set root_xs [lmap iterm $register_roots {lindex [[$iterm getInst] getLocation] 0}]
+set trunk_x [expr {round([tcl::mathop::+ {*}$root_xs] / double([llength $root_xs]))}]
 set north_row [find_instance mcw_part u_part0]
 set south_row [find_instance mcw_part u_part4]
 set spine_middle_dbu [expr {([[$north_row getBBox] yMin] + [[$south_row getBBox] yMax]) / 2}]
-attach_partition_clocks $partition_clocks core_clk [dbu $feed_step] $feed_buffer $spine_middle_dbu
+puts "clock: [llength $register_roots] register tree roots on the port"
 
+set trunk_net [build_clock_trunk core_clk $trunk_x [dbu $feed_step] $feed_buffer $spine_middle_dbu]
+move_loads $register_roots $trunk_net
+attach_partition_clocks $partition_clocks $trunk_net $trunk_x [dbu $feed_step] $feed_buffer $spine_middle_dbu
+
+# Feeds to the latest one, then the register tree to the partitions'
+# registers less the lead
 set_propagated_clock [all_clocks]
-set latest_feed [balance_partition_feeds core_clk $clock_delay_cell $feed_tolerance]
-set partition_latency [partition_insertion_delay]
-puts [format "clock: partition registers' mean latency %.1f ps on its own run" [partition_figure latency_slow]]
-delay_register_tree core_clk core_clk $register_roots $clock_delay_cell [expr {$latest_feed + $partition_latency}] $root_tolerance
+balance_partition_feeds core_clk $clock_delay_cell $feed_tolerance
+set partitions [lmap inst [find_instances mcw_part * 8] {$inst getName}]
+set pin_mean [expr {[tcl::mathop::+ {*}[lmap name $partitions {partition_pin_mid_arrival $name core_clk}]] / [llength $partitions]}]
+set partition_latency [partition_figure latency_slow]
+puts [format "clock: partition pins' mean %.1f ps, partition registers' mean latency %.1f ps on its own run, lead %.1f ps" \
+  $pin_mean $partition_latency $register_tree_lead]
+delay_register_tree core_clk $trunk_net $trunk_x $spine_middle_dbu $register_roots $clock_delay_cell \
+  [expr {$pin_mean + $partition_latency - $register_tree_lead}] $root_tolerance
 
 settle_new_cells
 detailed_placement

@@ -8,8 +8,23 @@ source flow/mcw_part/clock.tcl
 set ::clock_tree_built 1
 read_top_stage $build/4_cts.odb
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# The global router closes the top routing layer over a block that obstructs
+# the layer below it, as if no via could leave it, so with M7 on top every
+# corridor over the partitions (which fill M1 to M6) had no capacity, and the
+# router sent the corridor nets along the channels. M8 is given to the
+# router with no capacity at all, which keeps it free of signals as the grid
+# needs and leaves M7 open over the partitions.
+#
+# M7 keeps its full capacity: over the partitions it carries only straight
+# corridor wires, without pins below, and the ports' wires over the south
+# row need it. With the adjustment of the lower layers, three congestion
+# rounds on T7's placement left 29,850 overflowed edges, over the
+# south-row partitions below the crossbar; without it, 1,733.
+set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
+set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
 
 # ----------------------------------------------------------------------------
 # Global route

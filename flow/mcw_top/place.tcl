@@ -94,6 +94,44 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# The egress and watermark ports lie on the south edge below columns 0 to
+# 2, and their wires reach the crossbar and the watermark tree in the
+# spine. Left to itself, the global router took each straight down from the
+# unit and then along the 8 um south channel to the port, and overflowed
+# there and over the partition below the crossbar (run T6). A repeater in
+# the spine straight above each port, on the row nearest the south row,
+# holds the wire over the partition to the port's own track on M7 and puts
+# the horizontal leg in the spine.
+set spine_repeater   BUFx4f_ASAP7_75t_R
+set spine_repeater_y [expr {$spine_bottom + $partition_row_halo_y}]
+set spine_repeaters  0
+foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_net [$bterm getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$buffer eq "" || [llength [$port_net getITerms]] != 1} {
+    error "port [$bterm getName] has no single port buffer"
+  }
+  incr spine_repeaters
+  if {[$bterm getIoType] eq "INPUT"} {
+    set net [[$buffer findITerm Y] getNet]
+    insert_buffer -buffer_cell $spine_repeater -net [$net getName] \
+      -location [list [microns $port_x] $spine_repeater_y] \
+      -buffer_name spine_repeater_$spine_repeaters -net_name spine_net_$spine_repeaters
+  } else {
+    set net [[$buffer findITerm A] getNet]
+    insert_buffer -buffer_cell $spine_repeater -net [$net getName] -load_pins [list [$buffer getName]/A] \
+      -location [list [microns $port_x] $spine_repeater_y] \
+      -buffer_name spine_repeater_$spine_repeaters -net_name spine_net_$spine_repeaters
+  }
+}
+puts "place: $spine_repeaters port repeaters in the spine above the south-edge ports"
+
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_design -slew_margin 10 -cap_margin 10

@@ -17,7 +17,10 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Global routing saw M8 without capacity (grt.tcl); signals stay on M2 to M7.
 detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer    $max_routing_layer \
   -output_drc           $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

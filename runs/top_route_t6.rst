@@ -1,0 +1,119 @@
+..  --------------------------------------------------------------------------
+..  top_route_t6.rst : top global route, clock trunk and routing
+..  --------------------------------------------------------------------------
+
+=================================================================
+Runs T6 to T7: the top's global route, clock trunk and routing
+=================================================================
+
+All figures below come from the flow's own sessions (estimated or globally
+routed wires, the sign-off SDC), unless a run of the sign-off command is
+named. The partition views are those of the signed-off partition (run S4),
+and every top figure that rests on them at the typical corner is an
+estimate.
+
+1. Why the top's global route overflowed
+========================================
+
+T5's global route had 577,776 overflowed edges after three congestion
+rounds (run T5g), and the corridors over the partitions carried 7.5% of
+M7. The capacity that the global router gave each layer, read back from
+its grid on T5's database, showed the cause: over every partition, M7 had
+no capacity at all, though the partition's abstract obstructs only M1 to
+M6 and the top's M7 straps take about a tenth of the layer. The global
+router closes the top routing layer over a block that obstructs the layer
+below it, as if no via could leave it. With M7 as the top layer, every
+corridor over the partitions was closed, and the router sent the
+corridor nets along the channels and over the partitions on layers that
+had no capacity there.
+
+The router is now given M8 as well, with all of its capacity removed, so
+that no signal is routed there (the grid needs M8 and M9, and the
+specification keeps signals off them), and M7 stays open over the
+partitions. Detailed routing is bounded to M2 to M7. Three congestion
+rounds on T5's database (``global_route -congestion_iterations 3
+-allow_congestion``), before and after:
+
+==========================  ==============  ==============
+Figure                      M7 on top       M8 closed
+==========================  ==============  ==============
+M7 resources                1,018,081       2,198,881
+M7 usage                    7.5%            31.6%
+Overflowed edges, M3        481,635         14,123
+Overflowed edges, total     577,774         27,109
+==========================  ==============  ==============
+
+2. Timing between the top and the partitions
+============================================
+
+Worst setup at SS on T5's database, by the direction of the path (flow
+view, estimated wires):
+
+==============================  ========  ========================================
+Paths                           Slack     Worst
+==============================  ========  ========================================
+Input ports to partitions       -112.9    ``ing_valid[6]`` to ``u_part6``
+Top registers to partitions     -59.6     register bus to ``u_part4``
+Partitions to top registers     +9.6      ``u_part7/desc_valid`` to its skid buffer
+Partitions to output ports      +131.5    read data of ``u_part0``
+Top registers to output ports   +82.4     egress register to ``desc_data[55]``
+==============================  ========  ========================================
+
+The registers that launch into a partition were clocked 40 ps after the
+partition's own registers (the top's registers' mean, 822 ps, against a
+partition pin at 491 ps plus the partition's mean of 305 ps), and the
+derates took about 80 ps from each of these paths, since the feeds and the
+register tree parted at the clock port and each carried 500 to 800 ps.
+Hold into the partitions kept 38 ps or more at FF.
+
+Two changes followed:
+
+* A trunk of BUFx12 every 100 um along the spine's middle runs from the
+  clock port to the register tree's root (x 304.9 um), and the partition
+  feeds start from its end. Sign-off times on-chip variation and credits
+  the trunk back on the paths between a top register and a partition; it
+  gives no credit on a port path, whose launch is a reference pin.
+* The top's registers lead the partitions' registers by 60 ps, half the
+  difference between the worst paths into and out of the partitions; the
+  register tree is delayed to the feeds' mean pin arrival plus the
+  partition's mean latency on its own run (305.2 ps), less the lead.
+
+A trial that placed each skid buffer in the spine beside its partition's
+descriptor pins (run T6s) failed at placement, -518 ps: the skid's head
+goes to all 32 arbiters and their grant returns as the skid's pop within
+the cycle, so the round trip of 300 um each way did not fit. The skid
+buffers stay in the crossbar.
+
+3. Run T6
+=========
+
+T6 is the clock-tree stage with the trunk and the lead, on T3's placement.
+
+==========================  ================  ================
+Figure                      T5                T6
+==========================  ================  ================
+Setup WNS / TNS at SS       -104.2 / -3,076   -64.8 / -1,944
+Hold at FF                  +8.8 ps           -8.8 ps
+Registers' latency at SS    823 ps            826 ps
+Partition pins at SS        540 to 556 ps     579 to 598 ps
+==========================  ================  ================
+
+The worst paths are now port paths into the watermark tree
+(``wm_valid[31]``, -64.8 ps) and the south row's ingress (``ing_valid[7]``,
+-35.5 ps). The hold miss is on the north row's ingress, whose ports stand
+straight above the partition's pins, after 1,282 hold buffers and RSZ-0064.
+
+Three congestion rounds on T6's database left 27,511 overflowed edges:
+8,322 as vertical demand over the south-row partition below the crossbar
+(x 240 to 320 um), and 2,390 along the south channel. The crossbar's and
+the watermark tree's wires took each the shortest way down from the unit
+and then ran along the channel to their ports, below columns 0 to 2.
+Lowering the M7 adjustment to 0.05 left 27,791.
+
+4. Run T7
+=========
+
+T7 places a repeater (BUFx4f) in the spine straight above each of the
+1,472 egress and watermark ports, on the row nearest the south row, so
+that the wire over the partition keeps its port's own track on M7 and the
+horizontal leg lies in the spine.
