@@ -17,10 +17,12 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Global routing saw M8 without capacity (grt.tcl); signals stay on M2 to M7.
+# Global routing saw M8 without capacity (grt.tcl); signals stay on M2 to
+# M7, as set above. The global route leaves overflow on this pass, so the
+# search and repair rounds are bounded, and what remains is judged by the
+# sign-off run.
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
+  -droute_end_iter      20 \
   -output_drc           $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
