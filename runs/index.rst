@@ -12,8 +12,9 @@ Runs table
 Every layout run that decided something is listed in the table below. Slack
 is in ps at SS (setup) and FF (hold) with ideal clocks before the clock tree,
 area is the standard-cell area without taps and macros, and a dash marks a
-figure that the stage does not give. Figures resting on the typical-only
-SRAM views are estimates.
+figure that the stage does not give. An overflow at a clock-tree stage
+comes from a trial of three congestion rounds on that database. Figures
+resting on the typical-only SRAM views are estimates.
 
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 Run    Level     Stage       WNS      TNS       Hold      Overflow  DRC  Area    Record
@@ -35,6 +36,12 @@ T3     mcw_top   placement   +3.2     0.0       2.4       \-        \-   6841   
 T4     mcw_top   clock tree  -102.6   -11265.8  -43.9     437262    \-   6953    top_place_t3.rst
 T5     mcw_top   clock tree  -104.2   -3075.8   8.8       \-        \-   \-      top_place_t3.rst
 T5g    mcw_top   global rt.  \-       \-        \-        577776    \-   \-      top_place_t3.rst
+T6s    mcw_top   placement   -518.4   -91776.2  -16.2     \-        \-   6990    top_route_t6.rst
+T6     mcw_top   clock tree  -64.8    -1943.5   -8.8      27511     \-   6965    top_route_t6.rst
+T7     mcw_top   clock tree  -35.1    -581.1    -10.1     1124      \-   6595    top_route_t6.rst
+T8     mcw_top   placement   -148.8   \-        -16.2     \-        \-   \-      top_route_t6.rst
+T7g    mcw_top   global rt.  -812.4   -239220   -149.4    4700      \-   \-      top_route_t6.rst
+T7r    mcw_top   global rt.  -261.3   -204140   -99.4     2044      \-   \-      top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

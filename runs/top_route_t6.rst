@@ -117,3 +117,73 @@ T7 places a repeater (BUFx4f) in the spine straight above each of the
 1,472 egress and watermark ports, on the row nearest the south row, so
 that the wire over the partition keeps its port's own track on M7 and the
 horizontal leg lies in the spine.
+
+T7's placement met the clock at SS with ideal clocks (+1.2 ps), with fewer
+repair cells than T3 (43,564 cells, 6,444 um2, against 44,341 and 6,841).
+Three congestion rounds on it left 29,850 overflowed edges: the south
+channel was clear, and the rest was vertical demand over the south-row
+partitions below the crossbar (x 240 to 320 um and 420 to 440 um), where
+the global router gave M7 three tracks a cell of 0.57 um after the 0.25
+adjustment. Over a partition M7 has no pins below it, so the adjustment is
+taken off M7 alone: 1,733 overflowed edges after three rounds.
+
+==========================  ================  ================
+Figure                      T6                T7
+==========================  ================  ================
+Top cells / area            45,934 / 6,965    45,287 / 6,595
+Setup WNS / TNS at SS       -64.8 / -1,944    -35.1 / -581
+Hold at FF                  -8.8 ps           -10.1 ps
+Registers' latency at SS    826 ps            823 ps
+Partition pins at SS        579 to 598 ps     579 to 598 ps
+Hold buffers                1,282             1,205
+==========================  ================  ================
+
+T7's worst setup paths are still the far watermark ports (``wm_epoch[506]``,
+-35.1 ps), and its hold misses are the north row's ingress
+(``ing_valid[3]``, -10.1 ps at FF), which the global-route stage repairs
+again with a larger margin.
+
+A trial that moved the watermark tree's 544 input registers into the spine
+straight above their ports (run T8, placement only) missed by 148.8 ps with
+ideal clocks: each input register feeds the tree's age subtraction and
+comparison, 540 ps of logic before the first tree register, and the wire
+from the far ports (390 ps) no longer fitted in the same cycle. The input
+registers stay in the tree's region.
+
+5. Global route of T7
+=====================
+
+With M7 open, the global route of T7's tree did not converge. A trial of
+50 congestion rounds (run T7g) was stopped at round 23 after 70 minutes,
+and one of 20 rounds (4 threads) ended with more overflow than three
+rounds had left:
+
+==========================  ================  ================
+Figure                      3 rounds          20 rounds
+==========================  ================  ================
+Overflowed edges            1,124             4,700
+M6 / M7                     125 / 76          2,578 / 390
+Setup WNS at SS, routed     \-                -812 ps
+Clock latency at SS         \-                1,033 ps
+==========================  ================  ================
+
+After three rounds, 849 of the 1,124 edges were single cells one track over
+along straight vertical corridors over the south row, and 160 lay in the
+spine. The extra rounds moved the overflow into the PLL keep-out and across
+the east ends of the south-row partitions (x 520 to 560 um). The nets there
+are the spine signals of the two partitions east of the keep-out: the
+south-row partition's spine pins face the south channel, and its repeaters
+ran up the column channel west of it, which ends at the keep-out, and then
+through the slivers above and below it, about 6 um each::
+
+    net10659: wire10664/A (514, 5) <- wire10665/Y (550, 43)
+    net8711:  wire8716/A (615, 171) <- wire8717/Y (531, 171)
+
+That is the cause still open. The fix is to lead those nets west along the
+south channel and up over the south row on M7, west of the keep-out, as the
+egress wires now run, and to keep the column channel below the keep-out
+for the north-east partition's signals.
+
+The first pass keeps the route of three rounds and leaves its overflow to
+the detailed router, whose rounds are bounded; repair after global route is
+left out for this pass (run T7r).
