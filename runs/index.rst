@@ -42,6 +42,7 @@ T7     mcw_top   clock tree  -35.1    -581.1    -10.1     1124      \-   6595   
 T8     mcw_top   placement   -148.8   \-        -16.2     \-        \-   \-      top_route_t6.rst
 T7g    mcw_top   global rt.  -812.4   -239220   -149.4    4700      \-   \-      top_route_t6.rst
 T7r    mcw_top   global rt.  -261.3   -204140   -99.4     2044      \-   \-      top_route_t6.rst
+T7r    mcw_top   route, 1st  \-       \-        \-        \-        32k  \-      top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -187,3 +187,53 @@ for the north-east partition's signals.
 The first pass keeps the route of three rounds and leaves its overflow to
 the detailed router, whose rounds are bounded; repair after global route is
 left out for this pass (run T7r).
+
+6. Detailed route of T7r
+========================
+
+The detailed router took T7r's guides with the overflow left in them. Its
+first round took 36 minutes on 8 threads (21 GB at its peak) and left
+32,241 violations, 7,343 of them shorts, most on M2 to M4 in the spine and
+the channels::
+
+    Viol/Layer     M2     M3     M4     M5     M6     M7
+    Short        2477   1091   1177    795   1308    220
+    eolKeepOut   6612   1615   1925    518    256    606
+
+The second round had 14,749 left at 70% after 28 minutes, and the run was
+stopped there: twenty rounds at that pace would not end within the
+session. The top has no routed database, fill or GDS from this pass.
+
+7. Trials T9 and T9b: the south-east partition's wires over the south row
+==========================================================================
+
+Two placement trials led the spine wires of the south-row partition east
+of the keep-out (166 of its pins, all but clock, reset, read and ingress)
+west along the south channel to a repeater below the partition west of
+it, straight up over that partition on M7 to a second repeater in the
+spine, and on west of the keep-out. Each was judged at placement (6
+threads) and by three congestion rounds on its placement (4 and 8
+threads):
+
+==========================  ==============  ==============  ==============
+Figure                      T7              T9              T9b
+==========================  ==============  ==============  ==============
+Crossings                   none            x 406 to 540    mean x of the
+                                                            net's pins
+Setup WNS at SS, ideal      +1.2 ps         +2.6 ps         -82.6 ps
+Overflowed edges, 3 rounds  1,733           4,606           2,827
+In the keep-out             yes             none            none
+==========================  ==============  ==============  ==============
+
+Both cleared the keep-out and its slivers. T9 put its 166 crossings over
+the same 134 um of the south row that the egress wires and the north
+partition's read data already cross, and overflowed there (3,809 edges,
+single cells one track over along whole corridors). T9b spread them to
+the mean place of each net's other pins, which relieved that corridor but
+sent the broadcast inputs of the east partition (register bus, global
+watermark) 450 um along the south channel, and missed by 82.6 ps. Neither
+is taken into the flow. The corridor over the south row is the binding
+resource: a next trial spreads the crossings over the column channel
+between the second and third columns, where M3, M5 and M7 are all free,
+and a review of the south row's orientation (mirrored, so that its spine
+pins face the spine) is the larger option.
