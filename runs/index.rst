@@ -12,8 +12,9 @@ Runs table
 Every layout run that decided something is listed in the table below. Slack
 is in ps at SS (setup) and FF (hold) with ideal clocks before the clock tree,
 area is the standard-cell area without taps and macros, and a dash marks a
-figure that the stage does not give. An overflow at a clock-tree stage
-comes from a trial of three congestion rounds on that database. Figures
+figure that the stage does not give. An overflow at a placement or
+clock-tree stage comes from a trial of three congestion rounds on that
+database. Figures
 resting on the typical-only SRAM views are estimates.
 
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
@@ -43,6 +44,10 @@ T8     mcw_top   placement   -148.8   \-        -16.2     \-        \-   \-     
 T7g    mcw_top   global rt.  -812.4   -239220   -149.4    4700      \-   \-      top_route_t6.rst
 T7r    mcw_top   global rt.  -261.3   -204140   -99.4     2044      \-   \-      top_route_t6.rst
 T7r    mcw_top   route, 1st  \-       \-        \-        \-        32k  \-      top_route_t6.rst
+T9     mcw_top   placement   +2.6     \-        -16.2     4606      \-   \-      top_route_t6.rst
+T9b    mcw_top   placement   -82.6    \-        -16.2     2827      \-   \-      top_route_t6.rst
+T9c    mcw_top   placement   +1.5     \-        -16.2     1415      \-   \-      top_route_t6.rst
+T9c    mcw_top   clock tree  -44.9    -570.7    -10.0     2146      \-   6642    top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -237,3 +237,32 @@ resource: a next trial spreads the crossings over the column channel
 between the second and third columns, where M3, M5 and M7 are all free,
 and a review of the south row's orientation (mirrored, so that its spine
 pins face the spine) is the larger option.
+
+8. Run T9c: the south-east partition's wires up the column channel
+===================================================================
+
+T9c leads the same 166 wires west along the south channel to the foot of
+the column channel between the second and third columns, up that channel,
+where M3, M5 and M7 are all free, to a repeater in the spine, and on west
+of the keep-out. Its placement, tree and three congestion rounds ran on
+8 threads:
+
+==========================  ================  ================
+Figure                      T7 / T7r          T9c
+==========================  ================  ================
+Setup WNS at SS, ideal      +1.2 ps           +1.5 ps
+Setup WNS / TNS, tree       -35.1 / -581      -44.9 / -571
+Hold at FF, tree            -10.1 ps          -10.0 ps
+Overflow, 3 rounds, tree    2,044             2,146
+In the keep-out             yes               none
+==========================  ================  ================
+
+The keep-out and its slivers are clear, and the overflow left is of one
+kind: 1,397 edges of single cells one track over along whole corridors
+over the south row (x 40, 280 and 400 um), where straight port and read
+data wires meet a strap, and 425 more in cells that a strap closes. These
+need a jog of one cell in the spine or the channel, which the extra rounds
+of the global router did not find. T9c's placement is the flow's from
+this commit on; its tree, global and detailed route are the next run. The
+worst setup paths are still the far watermark ports (-44.9 ps) and the
+south row's ingress (-33.6 ps).

@@ -132,6 +132,95 @@ foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
 }
 puts "place: $spine_repeaters port repeaters in the spine above the south-edge ports"
 
+# The south-row partition east of the PLL keep-out has its spine pins on
+# its south edge. Its wires went up the column channel that ends at the
+# keep-out and through the spine's slivers beside it, where the global
+# route overflowed (run T7r). Each of them now runs west along the south
+# channel to a repeater at the foot of the next column channel west, up
+# that channel, where M3, M5 and M7 are all free, to a second repeater in
+# the spine, and on west of the keep-out. Over the south row itself, the
+# egress wires and the north row's read data fill the M7 corridor (runs T9
+# and T9b, runs/top_route_t6.rst).
+set keepout_west_dbu [dbu $keepout_west]
+set east_south {}
+foreach inst [find_instances mcw_part * 8] {
+  if {[[$inst getBBox] xMin] > $keepout_west_dbu && [[$inst getBBox] yMax] <= [dbu $spine_bottom]} {
+    lappend east_south $inst
+  }
+}
+if {[llength $east_south] != 1} {
+  error "expected one south-row partition east of the keep-out, found [llength $east_south]"
+}
+set east_part  [lindex $east_south 0]
+set west_part  [$block findInst u_part[expr {[string range [$east_part getName] 6 end] - 1}]]
+set channel_y  [expr {[[$east_part getBBox] yMin] - [dbu 1.5] - [dbu 0.27]}]
+set spine_y    [dbu $spine_repeater_y]
+set crossing_pins {}
+foreach iterm [$east_part getITerms] {
+  set pin_name [[$iterm getMTerm] getName]
+  if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} ||
+      [regexp {^(core_clk|core_rst_n|rdata_|rdreq_|ing_)} $pin_name]} {
+    continue
+  }
+  lappend crossing_pins $iterm
+}
+# The timer's name of a pin, whose brackets the database keeps escaped
+proc iterm_name {iterm} {
+  return [get_full_name [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]]
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+# A buffer in front of the given loads, which stay on one net, at a place
+# (insert_buffer crashes without a buffer name; it appends a number to it.)
+proc buffer_loads {loads x y name} {
+  global spine_repeater
+  insert_buffer -buffer_cell $spine_repeater -net [[[lindex $loads 0] getNet] getName] \
+    -load_pins [lmap iterm $loads {iterm_name $iterm}] -buffer_name $name -net_name ${name}_net
+  set buffer [driver_of [lindex $loads 0]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The crossings are spread over the column channel's width.
+set channel_west [expr {[[$west_part getBBox] xMin] - [dbu 11.0]}]
+set channel_east [expr {[[$west_part getBBox] xMin] - [dbu 1.0]}]
+set crossings {}
+set index 0
+foreach iterm $crossing_pins {
+  if {[llength [[$iterm getNet] getITerms]] < 2} {
+    continue
+  }
+  lappend crossings [list [expr {round($channel_west + ($channel_east - $channel_west) * ($index % 40) / 39.0)}] $iterm]
+  incr index
+}
+
+set count 0
+foreach pair $crossings {
+  lassign $pair x iterm
+  if {[$iterm isOutputSignal]} {
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    buffer_loads $loads $x $spine_y east_spine_$count
+    buffer_loads [list [[driver_of [lindex $loads 0]] findITerm A]] $x $channel_y east_channel_$count
+  } else {
+    buffer_loads [list $iterm] $x $spine_y east_spine_$count
+    buffer_loads [list $iterm] $x $channel_y east_channel_$count
+  }
+  incr count
+}
+puts "place: $count wires of [$east_part getName] run up the column channel west of [$west_part getName]"
+
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_design -slew_margin 10 -cap_margin 10
