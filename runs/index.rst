@@ -48,6 +48,7 @@ T9     mcw_top   placement   +2.6     \-        -16.2     4606      \-   \-     
 T9b    mcw_top   placement   -82.6    \-        -16.2     2827      \-   \-      top_route_t6.rst
 T9c    mcw_top   placement   +1.5     \-        -16.2     1415      \-   \-      top_route_t6.rst
 T9c    mcw_top   clock tree  -44.9    -570.7    -10.0     2146      \-   6642    top_route_t6.rst
+T9c    mcw_top   global rt.  -316.7   -223242   -90.4     1709      \-   \-      top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

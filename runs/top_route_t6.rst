@@ -266,3 +266,18 @@ of the global router did not find. T9c's placement is the flow's from
 this commit on; its tree, global and detailed route are the next run. The
 worst setup paths are still the far watermark ports (-44.9 ps) and the
 south row's ingress (-33.6 ps).
+
+T9c's global route in the flow (three rounds, 8 threads, no repair) left
+1,709 overflowed edges, none in the keep-out, and read -316.7 ps setup at
+SS and -90.4 ps hold at FF on the global routes' parasitics. The clock
+latency rose from 824 to 1,000 ps, since the tree was balanced on M5
+estimates and its wires now lie on M4 to M7. The worst path is the epoch
+broadcast into the south-east partition: one repeater drives the 285 um
+leg along the south channel, which the global route's detours took to
+78 fF, 1.41 ns of slew and 470 ps. The trunk credits 30.4 ps of clock
+reconvergence pessimism on that path, which the flow's timer applies as
+sign-off does::
+
+    east_spine_347438/Y (BUFx12f)   6.72 fF    19.9 ps slew    71.0 ps
+    wire8525/Y (BUFx16f)           78.41 fF  1412.4 ps slew   470.0 ps
+    clock reconvergence pessimism             +30.44 ps
