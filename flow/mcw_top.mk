@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mcw_top.mk : top level from RTL to placement
+# mcw_top.mk : top level from RTL to GDS
 # ----------------------------------------------------------------------------
 
 TOP          := $(BUILD)/mcw_top
@@ -85,8 +85,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.key
 $(TOP)/route.key: FORCE $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/route.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
+# The detailed router's result depends on its thread count, which is fixed
+# here so that the route repeats.
+TOP_ROUTE_THREADS := 12
+
 $(TOP)/5_2_route.odb: $(TOP)/route.key
-	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/route.log flow/mcw_top/route.tcl
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/route.log flow/mcw_top/route.tcl
 
 $(TOP)/final.key: FORCE $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))

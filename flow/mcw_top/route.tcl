@@ -20,9 +20,11 @@ if {![grt::have_routes]} {
 # Global routing saw M8 without capacity (grt.tcl); signals stay on M2 to
 # M7, as set above. The global route leaves overflow on this pass, so the
 # search and repair rounds are bounded, and what remains is judged by the
-# sign-off run.
+# sign-off run. On T9c's global route the first round took 36 minutes on
+# 8 threads and left 32,276 violations, mostly on M2; twenty rounds would
+# not end within a working session, so this pass takes four.
 detailed_route \
-  -droute_end_iter      20 \
+  -droute_end_iter      4 \
   -output_drc           $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
