@@ -281,3 +281,87 @@ sign-off does::
     east_spine_347438/Y (BUFx12f)   6.72 fF    19.9 ps slew    71.0 ps
     wire8525/Y (BUFx16f)           78.41 fF  1412.4 ps slew   470.0 ps
     clock reconvergence pessimism             +30.44 ps
+
+9. Run T9c to GDS
+=================
+
+T9c's global route (three rounds, 1,709 overflowed edges, no repair) went
+to the detailed router. With twenty rounds allowed, the first round took
+36 minutes on 8 threads and left 32,276 violations, most on M2 (6,981
+end-of-line keep-outs and 2,567 shorts); that run was stopped in its
+second round, since twenty rounds at that pace would not have ended
+within the session. The flow's route stage now runs on 12 threads, pinned
+in the make fragment, with the rounds bounded. T9c's route on that
+setting (commit f7786c0):
+
+==========  ==========  ================
+Round       Time        Violations left
+==========  ==========  ================
+0           23.4 min    32,276 (8 thr.)
+1           27.6 min    11,250
+2           8.6 min     9,833
+3           7.2 min     1,749
+4           4.3 min     875
+Whole run   71.1 min    875
+==========  ==========  ================
+
+The count fell by half or more in each of the last rounds, which took
+minutes, so the bound of four rounds (the rounds are counted from zero)
+was too tight; more rounds are the next run's first change. The 875 left
+are shorts (285, 111 of them on M6) and end-of-line and spacing
+violations on M2 to M5; 803 of them lie in the spine between x 200 and
+300 um, over the crossbar (the route's DRC report, counted by bounding
+box), and 56 name a partition's pin or obstruction.
+
+The final stage (fill, extraction, reports) and the GDS merge ran on that
+route. The flow's timer on the extracted wires reads:
+
+==========================  ================
+Figure                      T9c final
+==========================  ================
+Setup WNS / TNS at SS       -349.4 / -269,304
+Hold at FF                  -91.8 ps
+Clock latency, SS / FF      1,019.9 / 627.7
+Clock skew, SS / FF         172.5 / 128.8
+Cells (top)                 45,540
+==========================  ================
+
+The setup and hold misses are those of T9c's global route (section 8):
+the tree was balanced on M5 estimates and its routed latency is 200 ps
+longer and less even, and nothing was repaired on the routed wires.
+
+10. Repair on the global route: GRT-0228
+========================================
+
+Repair on T9c's global route, with the global router's incremental mode
+open (as the partition's ECO stage does it), stopped at the first move of
+repair_timing::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+    (602, 229) usage=65535 limit=3900
+
+A usage of 65,535 is a 16-bit count that has gone below zero when a route
+was taken out, as in the tool's own report of edge usage underflow during
+incremental routing in repair. The same stop came back with the
+incremental mode closed and opened again after repair_design, and with the
+clock nets' non-default rules taken off (6 nets), so neither is its
+cause. repair_design itself ran (978 buffers on 714 nets, 724 slew
+violations mended). Trial T9r ran repair_design on the global routes'
+parasitics, repair_timing on placement estimates (which call no router),
+and legalized the changed cells with the incremental router open only
+around detailed_placement:
+
+==========================  ==========  ==========  ==========
+Figure                      T9c grt     after       after
+                                        repair_des  T9r
+==========================  ==========  ==========  ==========
+Setup WNS at SS             -316.7      -290.6      -286.4
+Setup TNS at SS             -223,242    -200,483    -139,042
+Hold at FF                  -90.4       -90.4       -93.8
+==========================  ==========  ==========  ==========
+
+Repair mends the long legs but not the clock: setup and hold are bound
+by the tree's routed latency and skew (section 8), which only a tree
+balanced on the layers that its wires take can mend. The next run
+rebuilds the tree with the clock's wire estimate on the routing layers
+of the tree, and repairs on the global routes as T9r did.
