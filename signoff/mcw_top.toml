@@ -74,8 +74,24 @@ reason = "asynchronous assertion, release through a two-stage synchronizer in ea
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_mgmt.request*", "u_reg_core.acknowledge*"]
-reason = "four-phase level handshake of the register port"
+from   = ["u_reg_mgmt.request_reg", "u_reg_core.acknowledge_reg"]
+reason = "four-phase level handshake of the register port: the request and the acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_mgmt.request_we_reg", "u_reg_mgmt.request_addr[*]_reg", "u_reg_mgmt.request_wdata[*]_reg", "u_reg_core.read_data[*]_reg"]
+reason = "command and read data of the register port's handshake: loaded before the request rises or the acknowledge rises, held until the handshake ends, and taken under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_part*.infl_valid"]
+reason = "the partition's in-flight valid is reset to 1 and loaded with 1 in every cycle, so it never changes; the partition's view gives it no timing arc"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+reason = "scan data, timed only in shift mode; in functional mode the partitions' scan multiplexers select their functional data"
 
 # ----------------------------------------------------------------------------
 # Scan
