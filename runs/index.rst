@@ -14,8 +14,10 @@ is in ps at SS (setup) and FF (hold) with ideal clocks before the clock tree,
 area is the standard-cell area without taps and macros, and a dash marks a
 figure that the stage does not give. An overflow at a placement or
 clock-tree stage comes from a trial of three congestion rounds on that
-database. Figures
-resting on the typical-only SRAM views are estimates.
+database. DRC counts the detailed router's violations at a route or final
+stage, and the deck's markers in the rule classes that stock blocks do not
+break at a sign-off run. Figures resting on the typical-only SRAM views
+are estimates.
 
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 Run    Level     Stage       WNS      TNS       Hold      Overflow  DRC  Area    Record
@@ -49,6 +51,10 @@ T9b    mcw_top   placement   -82.6    \-        -16.2     2827      \-   \-     
 T9c    mcw_top   placement   +1.5     \-        -16.2     1415      \-   \-      top_route_t6.rst
 T9c    mcw_top   clock tree  -44.9    -570.7    -10.0     2146      \-   6642    top_route_t6.rst
 T9c    mcw_top   global rt.  -316.7   -223242   -90.4     1709      \-   \-      top_route_t6.rst
+T9c    mcw_top   route       \-       \-        \-        \-        875  \-      top_route_t6.rst
+T9c    mcw_top   final       -349.4   -269304   -91.8     \-        875  6642    top_route_t6.rst
+T9r    mcw_top   global rt.  -286.4   -139042   -93.8     \-        \-   6581    top_route_t6.rst
+TS1    mcw_top   sign-off    -349.4   -237500   -91.8     \-        76   6642    top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -365,3 +365,70 @@ by the tree's routed latency and skew (section 8), which only a tree
 balanced on the layers that its wires take can mend. The next run
 rebuilds the tree with the clock's wire estimate on the routing layers
 of the tree, and repairs on the global routes as T9r did.
+
+11. Sign-off run TS1 and the project checks
+===========================================
+
+``signoff run signoff/mcw_top.toml`` ran in full on T9c's final database
+and GDS (commit f7786c0 for the layout; run TS1). Its verdict was SIGNOFF
+FAIL: 22 checks passed; crossings, clocks, electrical and record failed;
+routing, ir, drc, lvs and slack were open on rows of ``signoff/pending``.
+The main items:
+
+==========================  ======================================================
+Check                       TS1
+==========================  ======================================================
+slack                       setup -349.4 ps SS, hold -89.3 ps SS, -91.8 ps FF
+electrical                  2,233 pins over the slew limit at SS, worst 1.455 ns
+clocks                      port skew 99.2 ps at SS (limit 47.2); clock slew
+                            175.4 ps at TT at 11 reset-copy registers
+routing                     26 of 30 rule items fail, in the spine over the
+                            crossbar
+drc                         76 markers in 8 classes, on 444 of 2,220 windows
+lvs                         90 shorts, VDD to VSS among them
+ir                          VSS 31.82%, VDD 1.394% (limit 2%)
+crossings                   72 crossings without an entry (see below)
+record                      no row of the top in runs/signoff.csv
+==========================  ======================================================
+
+The crossings check found the register port's command and read data,
+which the entry for the handshake's synchronizers had taken as
+synchronizer inputs (its name pattern took the data registers too), the
+partitions' in-flight valid, which the partition holds at 1 and its view
+gives no arc, and the scan inputs into the partitions' chains, which are
+timed only in shift. The configuration now lists the handshake's two
+flags as synchronizers, its data as qualified, and the other two as
+static with their reasons; ``--only crossings`` then passed (7 of 7), with
+the two static entries printed as not verified.
+
+The VSS drop lies along one rail: the first row of the spine above the
+south partitions (y 123.1 um), from x 10 to 540 um (map
+``doc/images/mcw_top_ir_vss_ts1.png``, ``make ir-map-top``). VDD's worst
+is 1.394%, in the same rows. The rail lies at the edge of the partitions'
+halo, where the top's straps end; its missing connection to the grid is
+not yet traced.
+
+The project checks ran on the same final database:
+
+==========================  ======================================================
+Check                       Result on T9c's final database
+==========================  ======================================================
+make scan-shift-top         SCAN SHIFT PASS, 37 chains, final netlists of both
+                            levels
+make flat-timing            fail: setup -583.6 ps SS func (epoch broadcast into
+                            u_part7), hold -197.6 / -134.1 ps SS / FF func
+                            (watermark ports), hold -230.9 ps SS shift
+                            (core_rst_n into the reset synchronizer)
+make layout-metrics-top     pass: SLVT 16.08%, channels within their targets,
+                            keep-out empty, core_clk skew 172.5 / 128.8 ps
+                            and mean insertion 1,019.9 / 627.7 ps SS / FF
+make ir-map-top             maps and hot spots written (figures above)
+==========================  ======================================================
+
+Flat timing reads the top's registers at a mean clock arrival of 1,019.9
+ps at SS against 852.0 to 925.6 ps for the partitions' registers: the
+tree stage set the top's registers 60 ps ahead of the partitions, and on
+the routed tree they trail by 94 to 168 ps. That, with the unrepaired
+south-channel legs, is what the next run changes: the tree built with
+the clock's wire estimate on its routing layers, repair on the global
+routes as in trial T9r, and more detailed-route rounds.
