@@ -404,9 +404,12 @@ the two static entries printed as not verified.
 The VSS drop lies along one rail: the first row of the spine above the
 south partitions (y 123.1 um), from x 10 to 540 um (map
 ``doc/images/mcw_top_ir_vss_ts1.png``, ``make ir-map-top``). VDD's worst
-is 1.394%, in the same rows. The rail lies at the edge of the partitions'
-halo, where the top's straps end; its missing connection to the grid is
-not yet traced.
+is 1.394%, in the same rows. The rail lies on the edge of the partitions'
+1.08 um halo, where the top's M5 straps end, so the via stacks from its M2
+follow-pin up to M5 were left out: a count of the VSS special wires in the
+final database gives 4 stacks along that rail between x 10 and 540 um,
+against 98 on each of the rails above it (and on the VDD rail beside it).
+Straps that reach past that rail are the fix.
 
 The project checks ran on the same final database:
 
