@@ -361,10 +361,16 @@ Hold at FF                  -90.4       -90.4       -93.8
 ==========================  ==========  ==========  ==========
 
 Repair mends the long legs but not the clock: setup and hold are bound
-by the tree's routed latency and skew (section 8), which only a tree
-balanced on the layers that its wires take can mend. The next run
-rebuilds the tree with the clock's wire estimate on the routing layers
-of the tree, and repairs on the global routes as T9r did.
+by the tree's routed latency and skew (section 8). On T9r's worst path
+(epoch broadcast into u_part7, -286.4 ps) the launching register's clock
+arrives at 1,136.4 ps at SS, 524 ps after the register tree's root
+buffer, while the partition's clock pin is reached at 567.7 ps; its
+leaf buffer alone takes 130.5 ps on a 16.2 fF load. The platform's
+figures give M4 to M7 no more resistance per um than M5, on which the
+tree was estimated, so the layers alone do not explain the rise; the
+detours of the routed clock nets and their access on M2 and M3 at the
+leaves are the suspects, and finding the cause comes first in the next
+run, with repair on the global routes as T9r did.
 
 11. Sign-off run TS1 and the project checks
 ===========================================
@@ -432,6 +438,6 @@ Flat timing reads the top's registers at a mean clock arrival of 1,019.9
 ps at SS against 852.0 to 925.6 ps for the partitions' registers: the
 tree stage set the top's registers 60 ps ahead of the partitions, and on
 the routed tree they trail by 94 to 168 ps. That, with the unrepaired
-south-channel legs, is what the next run changes: the tree built with
-the clock's wire estimate on its routing layers, repair on the global
+south-channel legs, is what the next run changes: the cause of the
+tree's rise on its routed wires (section 10), repair on the global
 routes as in trial T9r, and more detailed-route rounds.
