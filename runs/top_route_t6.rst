@@ -407,6 +407,11 @@ flags as synchronizers, its data as qualified, and the other two as
 static with their reasons; ``--only crossings`` then passed (7 of 7), with
 the two static entries printed as not verified.
 
+The mutants check passed, but the equivalence proof of its two
+survivors did not run: the machine's out-of-memory killer ended that
+Yosys process (the check says so in a note), beside the other checks of
+the run. The survivors are the two listed in the README.
+
 The VSS drop lies along one rail: the first row of the spine above the
 south partitions (y 123.1 um), from x 10 to 540 um (map
 ``doc/images/mcw_top_ir_vss_ts1.png``, ``make ir-map-top``). VDD's worst
