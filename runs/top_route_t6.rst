@@ -369,24 +369,24 @@ leaf buffer alone takes 130.5 ps on a 16.2 fF load. The platform's
 figures give M4 to M7 no more resistance per um than M5, on which the
 tree was estimated, so the layers set for the clock do not explain the
 rise by themselves. A count of the routed clock nets in T9c's final DEF
-(segment lengths against the half-perimeter of their cells' origins)
-shows where it comes from:
+by ``scripts/route_lengths.py`` (segment lengths by layer, against the
+half-perimeter of the origins of the cells on each net) gives:
 
-==========================  =====  ==========  ==========  =================
-Nets                        Count  Routed, um  HPWL, um    On M2 and M3
-==========================  =====  ==========  ==========  =================
-Register tree, leaf nets    186    4,312       2,061       4,095 um (95%)
-Register tree, upper nets   15     2,241       784         125 um (6%)
-Top signal nets net1*       956    65,594      25,704      29,070 um (44%)
-==========================  =====  ==========  ==========  =================
+==========================  =====  ==========  ==============  ===============
+Nets                        Count  Routed, um  Half-perimeter  On M2 and M3
+==========================  =====  ==========  ==============  ===============
+Register tree, leaf nets    190    4,386       3,169           4,157 um (95%)
+Register tree, upper nets   43     4,085       2,676           138 um (3%)
+==========================  =====  ==========  ==============  ===============
 
-The tree's upper nets run 2.9 times their half-perimeter (one of them
-296 um for 44 um), detoured through the crowded spine, and the leaf nets
-lie almost wholly on M2 and M3, which the platform gives 2.4 and 1.9
-times M5's resistance per um, although the clock's lowest layer is M4.
-The next run gives the tree's nets their routes first and keeps the
-leaves' wires off M2 and M3 where it can, with repair on the global
-routes as T9r did.
+The upper nets run 1.53 times their half-perimeter (the root net 214.5 um
+for 73.2 um), and the leaf nets lie almost wholly on M2 and M3, which the
+platform gives 2.4 and 1.9 times M5's resistance per um, although the
+clock's lowest layer is M4. Which of the two gives how much of the rise
+is not yet measured.
+
+The next run measures that, keeps the leaves' wires off M2 and M3 where
+it can, and repairs on the global routes as T9r did.
 
 11. Sign-off run TS1 and the project checks
 ===========================================
