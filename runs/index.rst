@@ -55,6 +55,7 @@ T9c    mcw_top   route       \-       \-        \-        \-        875  \-     
 T9c    mcw_top   final       -349.4   -269304   -91.8     \-        875  6642    top_route_t6.rst
 T9r    mcw_top   global rt.  -286.4   -139042   -93.8     \-        \-   6581    top_route_t6.rst
 TS1    mcw_top   sign-off    -349.4   -237500   -91.8     \-        76   6642    top_route_t6.rst
+TS2    mcw_top   sign-off    -349.4   -237500   -91.8     \-        76   6642    top_route_t6.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

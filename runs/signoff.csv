@@ -17,3 +17,24 @@ mcw_part,setup_slack_ns,0.012111
 mcw_part,synth_cells,20509
 mcw_part,timed_endpoints,16464
 mcw_part,wire_length_um,165905
+mcw_top,bench_cycles,32004
+mcw_top,bench_descriptor_rate_pct,100
+mcw_top,bench_k6_write_rate_pct,100
+mcw_top,bench_random_port_descriptor_rate_pct,87.53
+mcw_top,bench_virus_end_ns,19363
+mcw_top,bench_virus_start_ns,17477
+mcw_top,bench_watermark_latency_cycles,6
+mcw_top,bench_write_rate_pct,100
+mcw_top,cell_area_um2,6641.82
+mcw_top,core_area_um2,216053
+mcw_top,die_area_um2,218283
+mcw_top,excepted_endpoints,418
+mcw_top,exceptions,24
+mcw_top,hold_slack_ns,-0.139523
+mcw_top,max_delays_ns,8.943
+mcw_top,period_ns,0.943
+mcw_top,power_mw,199.564
+mcw_top,setup_slack_ns,-0.349416
+mcw_top,synth_cells,27497
+mcw_top,timed_endpoints,24016
+mcw_top,wire_length_um,1.59596e+06

@@ -462,3 +462,15 @@ the routed tree they trail by 94 to 168 ps. That, with the unrepaired
 south-channel legs, is what the next run changes: the cause of the
 tree's rise on its routed wires (section 10), repair on the global
 routes as in trial T9r, and more detailed-route rounds.
+
+12. Sign-off run TS2
+====================
+
+A second whole run with ``--record`` (run TS2, on the same final database
+and GDS, with the crossing entries of section 11) gave 23 passed checks;
+routing, ir, drc, lvs, slack, clocks and electrical open on their rows of
+``signoff/pending`` with TS1's figures unchanged; and record failed only
+on the pending row that had stood for the missing record, which was then
+taken out. Its 21 figures are in ``runs/signoff.csv``. With that row gone
+the top's items are all on the pending list, which is the open state, not
+a sign-off.
