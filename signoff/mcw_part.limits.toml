@@ -35,3 +35,11 @@ fakeram_256x128 = 3.0
 fakeregfile_128x64 = 1.2
 fakeregfile_64x64 = 1.2
 fakeram7_256x32 = 0.8
+
+# Outline at RTL freeze: the 3:2 rectangle sized for 53% utilization of
+# cells, taps and macros, held within one point of utilization either way
+# (19,474 um2 at the freeze).
+[[goal]]
+figure = "die_area_um2"
+min = 19300
+max = 20150

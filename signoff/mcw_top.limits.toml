@@ -107,3 +107,10 @@ min = 99.5
 [[goal]]
 figure = "bench_watermark_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the 5:2 rectangle of four partition columns, three
+# 12 um channels and the edge channels (218,283 um2 at the freeze).
+[[goal]]
+figure = "die_area_um2"
+min = 214000
+max = 222000
