@@ -22,6 +22,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released for the whole of a load and unload,
+# and test_mode passes them around the synchronizers, whose flops are off
+# the chains. The resets are therefore constant in this mode, and their
+# recovery and removal into the synchronizers' first stages are timed in
+# func only.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports mgmt_rst_n]
+
 # ============================================================================
 # Derates
 # ============================================================================
