@@ -167,3 +167,17 @@ specification is named.
      - ``model/murphi/mcw_msg.m``, +test=bist (all eight partitions in BIST
        with cells in flight at k = 0, ``gwm`` trails the counter as when
        idle, first cells after it held by port 31)
+   * - R19
+     - The top was planned at 16,000 cells and its synthesis gave 27,497
+       (the netlist of run T9c), so the block holds 191,569 cells against a
+       plan of about 184,000. The crossbar (13,616 cells) and the watermark
+       tree (11,703) together exceed the whole plan for the top. Found after
+       synthesis, not by the review.
+     - minor
+     - The plan is corrected to 27,500 cells for the top and 195,500 for the
+       block from a count by unit, with each unit's size derived from its
+       widths (section 6.7). No function is added or removed.
+     - ``scripts/cell_count.py`` on the flow's netlist (make top-cell-count)
+       and on a synthesis with every module kept (make
+       top-cell-count-units), failing on
+       ``tests/cases/mcw_top_bad_cell_count.v`` (make top-cell-count-bad)

@@ -11,7 +11,7 @@ Naknek-MCW specification
 
 Naknek-MCW is the multicast cell writer of one packet pipeline of the
 deep-buffer router, which carries four of them. It is built in ASAP7 for a
-core clock of 1.06 GHz (0.943 ns) and holds about 184,000 cells and 64 SRAM
+core clock of 1.06 GHz (0.943 ns) and holds about 195,500 cells and 64 SRAM
 macros. The writer partition ``mcw_part`` is hardened once and placed eight
 times. The top ``mcw_top`` holds the crossbar, the watermark minimum, the
 epoch counter and the register port. Every unit and macro is at full size
@@ -369,6 +369,96 @@ The kit's macro Liberty files carry placeholder clock and leakage power of
 about 3 mW per clock pin at this rate. The flow and sign-off read build-time
 copies with that power removed, so the macros count exactly the figures of
 section 3.2.
+
+6.7 Cell count of the top
+-------------------------
+
+The top was first planned at 16,000 cells, and its synthesis gives 27,497
+cells, 3,072 of them flops. The plan for the top is therefore 27,500 cells,
+and the block's plan is 8 x 21,000 + 27,500 = 195,500 cells. The synthesized
+block holds 8 x 20,509 + 27,497 = 191,569 cells. No unit was cut or padded
+to reach either figure.
+
+The count is made on the flow's netlist of the frozen RTL, which run T9c
+placed, by ``make top-cell-count``. A new synthesis of the same RTL gives
+the same netlist. The flow numbers the gates of each spine unit before it
+flattens them, so every cell carries its unit's instance name and the count
+by name is exact. The buffers that synthesis adds on output ports are
+counted with the unit that drives them. The count by unit is given in the
+table below.
+
+=====================  ===================================================  =====  ======
+Unit                   Contents                                             Flops  Cells
+=====================  ===================================================  =====  ======
+Crossbar               skid buffers, requests, arbiters, output registers   1,656  12,688
+Crossbar port buffers  one per ``desc_`` output bit (896 + 32)              0      928
+Watermark tree         input registers, 40 ages, three 4:1 levels, ``gwm``  986    11,703
+Epoch counter          counter, ten copies, broadcast, prescaler            199    1,001
+Register port          both clock domains and the partitions' bus           216    1,105
+Register port buffers  one per ``reg_rdata`` bit                            0      32
+Reset                  two synchronizers and the core reset pipeline        15     33
+Constants              tie cells and buffers on ``scan_out[36:32]``         0      7
+Total                                                                       3,072  27,497
+=====================  ===================================================  =====  ======
+
+Each unit's size follows from its widths, as listed in the table below. The
+flops are exact. The split of the crossbar's and the tree's gates between
+their sub-units comes from the synthesis with every module kept, described
+below, since the flow's netlist names only the unit.
+
+=========================================  ===============================================================  ======
+Part                                       Derivation                                                       Cells
+=========================================  ===============================================================  ======
+Skid buffer flops                          8 partitions x (2 entries x 30 bits + 3 control)                 504
+Arbiter and output register flops          32 ports x (28 data + 1 valid + 7 round-robin pointer)           1,152
+Crossbar gates                             32 ports x 8 heads x 28 bits = 7,168 select terms at about       11,032
+                                           1.2 cells each with the buffers that carry every head bit to
+                                           32 ports (8,547), 8 skid buffers of about 250 cells for the
+                                           entry select (1,992), and 256 five-bit port compares with the
+                                           8 pop gates (493)
+Watermark input register flops             32 x (16 + 1 + 1 served) + 8 x (16 + 1)                          712
+Watermark pipeline flops                   14 maxima x 15 bits, 3 x 16 epoch, 16 ``gwm``                    274
+Watermark gates                            40 ages of 16 bits with the clamp at about 120 cells and the     10,717
+                                           ``gwm`` subtractor (4,737), 14 four-input maxima of six 15-bit
+                                           compares and a 15-bit select at 340 cells (4,760), in all
+                                           9,497 when mapped apart
+Epoch counter flops                        16 + 10 x 16 copies + 16 broadcast + 6 prescaler + 1 held        199
+Epoch counter gates                        increment, guard subtractor and compare, loads of 192 flops      802
+Register port flops                        core side 131 (command 49, answers 66, bus 8, state 8),          216
+                                           management side 85 (held access 49, read data 32, handshake 4)
+Register port gates                        decode, 8 x 32-bit answer select, load enables                   889
+=========================================  ===============================================================  ======
+
+The port buffers, the reset and the constants are counted directly in the
+first table.
+
+A second synthesis of the same RTL with every module of the top kept
+(``make top-cell-count-units``) gives 32,578 cells with the same 3,072
+flops. The difference of 5,081 cells comes from mapping, not from function.
+Each kept arbiter maps its select onto AND2, AO32 and AO221 gates, at 463
+gates a port, while the flow's netlist maps the selects of all 32 ports
+together, mostly onto OA222 gates, at about 267 gates a port. The crossbar
+grows by 6,269 cells in this way. The watermark tree comes out 1,220 cells
+smaller when its maxima are mapped apart, although their constant inputs are
+then not removed. The register port grows by 33 cells and the reset shrinks
+by 1. The comparison is given in the table below.
+
+=====================  ============  ==============
+Unit                   Flow netlist  Modules kept
+=====================  ============  ==============
+Crossbar and buffers   13,616        19,885
+Watermark tree         11,703        10,483
+Epoch counter          1,001         1,001
+Register port          1,137         1,170
+Reset                  33            32
+Constants              7             7
+Total                  27,497        32,578
+=====================  ============  ==============
+
+The plan rests on the flow's netlist, because that netlist is the one that
+is placed. The crossbar and the watermark tree hold 92% of the top's cells,
+and both grow with the number of egress ports, so a change of the port count
+scales the top almost in proportion.
 
 7. Power grid and bumps
 =======================
