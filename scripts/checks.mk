@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : flat timing and final layout figures
+# checks.mk : flat timing, layout figures, pictures and cell count
 # ----------------------------------------------------------------------------
 
 # The checks read what the flow has built and never start it: a missing
@@ -90,3 +90,44 @@ layout-metrics-bad:
 	  grep -q "^$$key .*FAIL$$" $(CHECK_TOP)/bad_layout_metrics.figures || { echo "layout_metrics missed the fault in $$key"; exit 1; }; \
 	done
 	grep -c 'FAIL$$' $(CHECK_TOP)/bad_layout_metrics.figures
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# The pictures in doc/images are drawn from the final databases by this
+# target and committed with it. The power grid is left out of them.
+PICTURE_WIDTH ?= 1600
+PICTURES      ?= doc/images
+PICTURE_TOP   ?= mcw_top, final database of run T9c
+PICTURE_PART  ?= mcw_part, final database of run R3, signed off in S4
+
+.PHONY: layout-pictures
+layout-pictures:
+	$(OPENROAD) -python -exit scripts/layout_picture.py --odb $(CHECK_TOP)/6_final.odb --width $(PICTURE_WIDTH) \
+	  --title "$(PICTURE_TOP)" --units $(PICTURES)/mcw_top_routed.png --clock $(PICTURES)/mcw_top_clock_tree.png --routes M7
+	$(OPENROAD) -python -exit scripts/layout_picture.py --odb $(CHECK_PART)/6_final.odb --width $(PICTURE_WIDTH) \
+	  --title "$(PICTURE_PART)" --units $(PICTURES)/mcw_part_routed.png --clock $(PICTURES)/mcw_part_clock_tree.png
+
+# ----------------------------------------------------------------------------
+# Cell count of the top by unit
+# ----------------------------------------------------------------------------
+
+# The flow's netlist keeps each unit's name on its cells. A second synthesis
+# of the same RTL keeps every module of the top, to split the crossbar and
+# the watermark tree, and is counted on its own.
+COUNT_UNITS_BUILD ?= $(BUILD)/mcw_top_units
+COUNT_UNITS_KEEP  := $(TOP_KEEP) mcw_top_skid mcw_top_arbiter mcw_top_max4 mcw_sync mcw_reset_sync
+
+.PHONY: top-cell-count top-cell-count-units top-cell-count-bad
+top-cell-count:
+	$(PYTHON) scripts/cell_count.py $(CHECK_TOP)/1_synth.v --stat $(CHECK_TOP)/reports/synth_stat.txt
+
+top-cell-count-units:
+	$(MAKE) TOP=$(COUNT_UNITS_BUILD) TOP_KEEP="$(COUNT_UNITS_KEEP)" $(COUNT_UNITS_BUILD)/1_synth.v
+	$(PYTHON) scripts/cell_count.py $(COUNT_UNITS_BUILD)/1_synth.v --stat $(COUNT_UNITS_BUILD)/reports/synth_stat.txt
+
+# The count must fail on a netlist with a cell outside every unit
+top-cell-count-bad:
+	if $(PYTHON) scripts/cell_count.py tests/cases/mcw_top_bad_cell_count.v; then \
+	  echo "cell_count passed a faulty netlist"; exit 1; fi
