@@ -579,6 +579,11 @@ module mcw_tb;
     reg_write(part_reg(p, CTRL), 1);
   endtask
 
+  // Request cycle of the last EPOCH_STEP write, and whether it was made at
+  // k = 0, where it starts the new period one cycle after it is performed
+  longint step_asked     = -1;
+  bit     step_from_zero = 0;
+
   task automatic set_step(int k);
     longint t0;
     int     old;
@@ -589,7 +594,14 @@ module mcw_tb;
 
     // Bounds widened before the write, which may land at any point of it
     epoch_new_k(applied, old, t0, t0 + 400);
-    reg_write(EPOCH_STEP, k);
+    fork
+      reg_write(EPOCH_STEP, k);
+      begin
+        wait (u_master.reg_req === 1'b1);
+        step_asked = now_cycle();
+      end
+    join
+    step_from_zero = old == 0;
     if (now_cycle() > t0 + 400)
       fail("EPOCH_STEP write took more than 400 cycles");
     reg_expect(EPOCH_STEP, applied, 32'h7, "step exponent");
@@ -1342,6 +1354,77 @@ module mcw_tb;
   endtask
 
   // ==========================================================================
+  // Idle watermark against the counter
+  // ==========================================================================
+
+  task automatic timed_read(logic [15:0] addr, output int value, output longint asked);
+    logic [31:0] data;
+    asked = 0;
+    fork
+      reg_read(addr, data);
+      begin
+        wait (u_master.reg_req === 1'b1);
+        asked = now_cycle();
+      end
+    join
+    value = int'(data[15:0]);
+  endtask
+
+  // Steps counted at a request cycle. A write of k = 6 made at k = 0 starts
+  // the 64-cycle period one cycle after it is performed, and every top
+  // register access is performed at the same distance from its request, so
+  // the counter steps at step_asked + 1 + 64n within a cycle of jitter.
+  function automatic longint steps_at(longint asked);
+    return (asked - step_asked - 1) >> 6;
+  endfunction
+
+  function automatic int step_phase(longint asked);
+    return int'((asked - step_asked - 1) & 63);
+  endfunction
+
+  // With the block idle no reader is valid and every in-flight term is its
+  // partition's current epoch, so once the counter has been still for longer
+  // than the broadcast pipeline and the tree, gwm equals it. A GWM read that
+  // falls SETTLED or more cycles after a step must equal an EPOCH read clear
+  // of the steps, advanced by the steps between the two. SETTLED covers the
+  // model's broadcast allowance and the tree's 7 cycles with a margin.
+  localparam int SETTLED = EPOCH_PIPE + 7 + 7;
+
+  task automatic idle_gwm_check(int wanted);
+    int     counter;
+    int     watermark;
+    int     expected;
+    int     judged;
+    longint asked_counter;
+    longint asked;
+
+    if (step_k != 6 || !step_from_zero || step_asked < 0) begin
+      fail("idle GWM check needs k = 6 written at k = 0");
+      return;
+    end
+    judged = 0;
+    for (int attempt = 0; attempt < 4 * wanted && judged < wanted; attempt++) begin
+      while (step_phase(now_cycle()) != 34)
+        tick(1);
+      timed_read(EPOCH, counter, asked_counter);
+      timed_read(GWM, watermark, asked);
+      if (debug_on)
+        $display("idle GWM %0d at phase %0d, EPOCH %0d at phase %0d", watermark, step_phase(asked), counter,
+                 step_phase(asked_counter));
+      if (step_phase(asked_counter) < 6 || step_phase(asked_counter) > 58 ||
+          step_phase(asked) < SETTLED || step_phase(asked) > 58)
+        continue;
+      judged++;
+      expected = (counter + int'(steps_at(asked) - steps_at(asked_counter))) & 16'hffff;
+      if (watermark != expected)
+        fail($sformatf("GWM %0d read in cycle %0d with the block idle, %0d cycles after a counter step, expected %0d",
+                       watermark, asked, step_phase(asked), expected));
+    end
+    if (judged < wanted)
+      fail($sformatf("%0d of %0d idle GWM reads fell clear of the counter steps", judged, wanted));
+  endtask
+
+  // ==========================================================================
   // Test: k = 6 at full rate, k changes, sparse traffic at k = 4
   // ==========================================================================
 
@@ -1349,7 +1432,9 @@ module mcw_tb;
     real worst;
     real rate;
 
+    set_step(0);
     set_step(7);
+    idle_gwm_check(3);
     for (int p = 0; p < PARTS; p++) begin
       program_unicast(p);
       program_mixed(p);
@@ -1517,7 +1602,14 @@ module mcw_tb;
   endtask
 
   // The buffer stays in use while port 4p holds its descriptor, so the
-  // partition must keep draining through several scanner sweeps.
+  // partition must keep draining through several scanner sweeps. Part 0
+  // first passes 49 cells through port 1 with no reads, so that the banks
+  // alternate and its held cell takes buffer 24 of bank 1 (row 70), while
+  // part 1 holds buffer 0 of bank 0 (row 0). The fill is freed before the
+  // start, which leaves one row of each partition in use.
+  localparam int FILL_CELLS  = 49;
+  localparam int FILL_BUFFER = 256 + 24;
+
   task automatic bist_held_drain();
     logic [31:0] status;
     longint      started [PARTS];
@@ -1526,6 +1618,22 @@ module mcw_tb;
     longint      hold_start;
     int          waited;
 
+    // Fill of part 0, held by port 1
+    mcw_reader::stopped[1] = 1;
+    for (int i = 0; i < FILL_CELLS; i++)
+      grp_next[0].push_back(OWN_FIRST + 1);
+    shots[0]    = FILL_CELLS;
+    ing_mode[0] = 3;
+    waited = 0;
+    while (mcw_reader::held_count(1) < FILL_CELLS && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 500)
+      fail("fill cells of part 0 never reached port 1");
+
+    // Held cells one step later, so that they are newer than the fill
+    tick(2 * (1 << step_k));
     for (int p = 0; p < 2; p++) begin
       mcw_reader::stopped[4 * p] = 1;
       grp_next[p].push_back(OWN_FIRST);
@@ -1539,6 +1647,21 @@ module mcw_tb;
     end
     if (waited >= 500)
       fail("cells of parts 0 and 1 never reached their held ports");
+    if (desc_buffer[0][0] != FILL_BUFFER)
+      fail($sformatf("part 0: held cell took buffer %0d after the fill, expected %0d", desc_buffer[0][0], FILL_BUFFER));
+
+    // Fill read and freed
+    mcw_reader::stopped[1] = 0;
+    waited = 0;
+    while (mcw_reader::held_count(1) > 0 && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 500)
+      fail("fill cells of part 0 never read from port 1");
+    tick(2 * (1 << step_k) + 260);
+    reg_expect(part_reg(0, FREE_LEVEL), 32'h00ff_0100, 32'h01ff_01ff, "free level of part 0 with its held cell alone in use");
+
     for (int p = 0; p < 2; p++) begin
       ing_mode[p] = 0;
       started[p]  = now_cycle();
