@@ -1,0 +1,185 @@
+..  --------------------------------------------------------------------------
+..  mutants_s5.rst : surviving mutants of the partition and the top
+..  --------------------------------------------------------------------------
+
+=====================================
+Surviving mutants, partition and top
+=====================================
+
+1. Survivors
+============
+
+Sign-off's mutant check left two survivors in each level's draw. Both
+levels met their bars with them. The survivors and their outcome are listed
+in the table below. The numbers are those of each level's draw.
+
+=====  ========  =======================================================  ===========================================
+No.    Level     Mutant                                                   Outcome
+=====  ========  =======================================================  ===========================================
+13     mcw_part  ``u_cell_b0_lo.enable`` stuck at 1 (macro ``ce_in``)     survives, no difference in defined behaviour
+24     mcw_part  ``march_address[6]`` stuck at 1 in ``in_range``          survives, needs a faulty free-list macro
+15     mcw_top   constant 1 of ``epoch + 16'd1`` to 0 (epoch copies)      killed by run ``test=epoch_k6``
+98     mcw_top   row 70 term of ``in_use_seen`` in ``u_part0``            killed by run ``test=bist``
+=====  ========  =======================================================  ===========================================
+
+The runs that give the figures of this record are listed in the table
+below.
+
+====  =================================================================  ==================================
+Run   What was run                                                       Result
+====  =================================================================  ==================================
+MP5   ``signoff run signoff/mcw_part.toml --only mutants -j 4``          PASS, 28 of 30 caught, 268 s
+BT5   ``signoff run signoff/mcw_top.toml --only design,bench -j 4``      PASS, 16 of 16 items
+ST5   the top's twelve runs on a copy of sign-off's mutated top RTL      mutants 15 and 98 each fail one run
+SP5   run ``test=bist`` on a copy of sign-off's mutated partition RTL    mutant 13 gives the same read data
+====  =================================================================  ==================================
+
+The top's own mutant check was not run after the change. Its survivor
+proof needs about 38 GB, and 10 GB were free, with another run's proof and
+a partition route on the machine. ST5 and SP5 built the bench against the
+mutated RTL that the top's and the partition's last mutant checks had
+written, with the mutant chosen by its number. The RTL has not changed
+since those checks.
+
+2. Top mutant 15: epoch copies one step late
+============================================
+
+The ten copies of the counter that feed the watermark tree's age
+subtractors load ``epoch`` instead of ``epoch + 1``, so they trail the
+counter by one step. An input older than the copy gives the same ``gwm``
+either way, since ``gwm = E - (E - x) = x``. A difference appears only when
+every valid input is at the counter itself, which is the idle block. There
+``gwm`` must equal the counter (interface specification, sections 5.6 and
+6.2), and the mutant gives one less. No run read GWM against an exact
+counter value. The only idle check of GWM (BIST with every partition
+running, at k = 0) compares offsets with an idle sample of the same run, so
+a constant lag cancels. At k = 0 the in-flight terms trail the counter by
+several steps, so they set ``gwm`` and the copies' lag does not show.
+
+The new check, ``idle_gwm_check`` at the start of run ``test=epoch_k6``,
+writes k = 0 and then k = 6. The write made at k = 0 starts the 64-cycle
+period one cycle after it is performed, and every top register access is
+performed at the same distance from its request, so the bench knows each
+later step to within a cycle of jitter. It then reads EPOCH and GWM back to
+back, and judges a GWM read that falls at least 30 cycles after a step
+against the EPOCH read, advanced by the steps between the two. The 30
+cycles cover the model's broadcast allowance of 16 cycles and the tree's 7
+with a margin. Three reads are judged, and the check fails if fewer can be.
+
+A scratch sweep of the read over every phase of the step (not kept)
+showed that the design's GWM equals the counter from 10 cycles after a
+step on and is one less up to 8 cycles after it, and that the mutant's is
+one less at every phase sampled, from 5 to 57. The reads of ST5 are
+listed in the table below.
+
+==========  ===========  ===================  ===========
+Read        Step phase   GWM without mutant   GWM, mutant
+==========  ===========  ===================  ===========
+1           40           168                  167
+2           39           170                  169
+3           38           172                  171
+==========  ===========  ===================  ===========
+
+The mutant fails with ``BENCH FAIL GWM 167 read in cycle 1136 with the
+block idle, 40 cycles after a counter step, expected 168`` and two more of
+the same kind. Seeds 2 to 5 pass without the mutant.
+
+3. Top mutant 98: one row of the in-use check
+=============================================
+
+The term ``in_use[70] != 4'd0`` of ``u_part0``'s scanner is stuck at 0, so
+the drain ignores buffers 24 to 27 of bank 1. The BIST then starts while one
+of them is in use, against the interface specification, section 8. The
+only held-buffer drain (``bist_held_drain``) held buffer 0 of bank 0 in
+parts 0 and 1, so the rows in use were row 0 alone.
+
+Part 0 now first passes 49 cells through port 1, which holds them with no
+reads, so the banks alternate and the held cell takes buffer 24 of bank 1,
+which is row 70. The held cell is sent one step after the fill, so that its
+epoch is newer than the fill's. Port 1 is then released, and FREE_LEVEL of
+part 0 must read 256 and 255 free, with the held cell alone in use, before
+the BIST start. The bench also fails if the held cell takes any other
+buffer. Part 1 still holds row 0.
+
+The mutant fails at the first status poll with ``BENCH FAIL part 0:
+BIST_STATUS 00000002 while port 0 holds one of its buffers, expected
+draining``. The change covers rows 0 and 70 of the drain check. A mutant
+in any of the other 126 row terms of a partition would still pass the
+bench, since each drain can only test the last row to be freed, and a
+drain for every row would cost about 128 BIST runs.
+
+4. Partition mutant 13: idle enable of a cell macro
+===================================================
+
+Stuck at 1, the enable makes the macro read ``bank_address[0]`` in every
+idle cycle. The memory is unchanged, since the write enable is untouched.
+Only ``rd_out`` changes, and ``rd_out`` reaches a port only through
+``rdata_data``, which loads in the cycle after a request (``data_valid``),
+or through the BIST compare, which follows a March read. Outside BIST a
+request selects the bank that it reads in the same cycle, so the data
+loaded always comes from an enabled read. The one exception is a request
+accepted at the edge where the BIST starts: the bank pins then belong to
+the BIST, and the returned word is stale in the design and the word at
+address 0 with the mutant. At that edge every buffer is free, since the
+BIST starts only when no in-use bit is set, and a read of a free buffer
+returns undefined data (interface specification, sections 5.4 and 8).
+
+The mutant is therefore equivalent in all behaviour that the
+specification defines, and no check of the bench can rest on the
+difference. It stays listed. In SP5, the 13,247 reads that part 0 returned
+in run ``test=bist`` were identical with and without the mutant. Sign-off's
+rule for idle macro pins did not set it aside, which fits the path above. A
+raised ``scan_en`` would also show it on ``rdata_data`` while
+``rdata_valid`` is 0, which no functional mode allows.
+
+5. Partition mutant 24: BIST compare of the free lists
+======================================================
+
+The two identical ``march_address[7:6] == 2'd0`` terms of ``in_range``
+enable the compare of the free-list macros, one for each bank. The mutant
+is in the term of bank 0 (bit 5 of ``in_range``, fail bit 13). The free
+list is still written and read by the March, but its words are never
+compared. The mismatch term of a free list is nonzero only when a read
+differs from the March data. The fault-free macro models always return it,
+because the March never reads and writes one row in the same cycle, and
+every macro pin is the BIST's while it runs. No stimulus at the ports can
+change that, so the bench cannot see the mutant.
+
+The mutant is not equivalent in intent. The BIST would pass a faulty
+free-list macro of bank 0. Killing it needs a free-list model that can hold
+a fault in one run, such as a stuck bit selected by a plusarg, and a BIST
+run that expects the matching fail bit (bit 13 or 14 of BIST_STATUS). The
+model is under ``macros/models``, and the top's bench already has the
+twelve runs that sign-off allows, so neither belongs to a bench change. It
+stays listed.
+
+6. Bench time
+=============
+
+The simulated cycles of the changed runs are listed in the table below,
+from ST5 with the previous bench and with the new one, seed 1. No other
+run changed.
+
+=================  ============  ===========  =======
+Run                Cycles, old   Cycles, new  Added
+=================  ============  ===========  =======
+``test=epoch_k6``  44,475        44,974       +499
+``test=bist``      65,493        66,522       +1,029
+Total, 12 runs     491,126       492,654      +1,528
+=================  ============  ===========  =======
+
+The added cycles take about 0.4 s of simulation at the 4,100 cycles per
+second of ST5. BT5 gives ``rtl_simulation_s`` 24.8 and ``bench_max_cycles``
+73,171, from ``test=epoch_k0``, which did not change.
+
+7. Not run or not checked
+=========================
+
+* The top's mutant check was not run after the change (section 1), so the
+  top's survivor list of 15 and 98 is not yet replaced by sign-off. Its
+  earlier run had also not tried its survivors for equivalence, since its
+  proof ended with signal 9.
+* The partition's check (MP5) draws only from ``mcw_part``, so it does
+  not see the top mutants. Its verdicts are the same as before, 48 caught,
+  3 proved equivalent and survivors 13 and 24.
+* Coverage was not rerun.
