@@ -503,6 +503,13 @@ synchronizers stay off the chains and are bypassed by ``test_mode``. Clock
 gates are integrated cells behind a wrapper, enabled by ``scan_en`` in
 ``shift``.
 
+During a load and unload the tester holds ``core_rst_n`` and ``mgmt_rst_n``
+high. With ``test_mode`` at 1 the resets pass around the synchronizers,
+whose flops are off the chains, so their state is not used in ``shift``.
+The shift constraints therefore hold both resets at 1 by case analysis, and
+the recovery and removal of the synchronizers' first stages are timed in
+``func`` only.
+
 Each partition has a March C- BIST over its eight macros, started from the
 register port (interface specification, section 8). March C- takes ten
 operations per word, so the 256-word macros set the run length at 2,560

@@ -26,13 +26,14 @@ TOP_PART_VIEWS = $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST)
 TOP_SYNTH_LIBS = $(filter %SIMPLE_$(call vt_name,$(firstword $(VT_LIST)))_SS_nldm_211120.lib,$(SLOW_LIBS)) \
                  $(filter-out %SIMPLE_$(call vt_name,$(firstword $(VT_LIST)))_SS_nldm_211120.lib,$(SLOW_LIBS))
 
-.PHONY: mcw_top-synth mcw_top-floorplan mcw_top-place mcw_top-cts mcw_top-grt mcw_top-route mcw_top-final
+.PHONY: mcw_top-synth mcw_top-floorplan mcw_top-place mcw_top-cts mcw_top-grt mcw_top-route mcw_top-eco mcw_top-final
 mcw_top-synth:     $(TOP)/1_synth.v
 mcw_top-floorplan: $(TOP)/2_floorplan.odb
 mcw_top-place:     $(TOP)/3_place.odb
 mcw_top-cts:       $(TOP)/4_cts.odb
 mcw_top-grt:       $(TOP)/5_1_grt.odb
 mcw_top-route:     $(TOP)/5_2_route.odb
+mcw_top-eco:       $(TOP)/5_3_eco.odb
 mcw_top-final:     $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -61,7 +62,7 @@ TOP_ENV = TOP_BUILD=$(TOP) PLATFORM=$(PLATFORM) THREADS=$(THREADS) VT_LIST="$(VT
 $(TOP)/floorplan.key: FORCE $(TOP)/1_synth.v $(TOP_PART_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/floorplan.tcl flow/mcw_top/pdn.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
-$(TOP)/2_floorplan.odb $(TOP)/bumps.toml &: $(TOP)/floorplan.key $(FAST_LIBS)
+$(TOP)/2_floorplan.odb $(TOP)/bumps.toml $(TOP)/part_sources.toml &: $(TOP)/floorplan.key $(FAST_LIBS)
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/floorplan.log flow/mcw_top/floorplan.tcl
 
 $(TOP)/place.key: FORCE $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/place.tcl
@@ -76,7 +77,7 @@ $(TOP)/cts.key: FORCE $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_FI
 $(TOP)/4_cts.odb: $(TOP)/cts.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/cts.log flow/mcw_top/cts.tcl
 
-$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/grt.tcl
+$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_FIGURES) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/grt.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.key
@@ -92,7 +93,20 @@ TOP_ROUTE_THREADS := 12
 $(TOP)/5_2_route.odb: $(TOP)/route.key
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/route.log flow/mcw_top/route.tcl
 
-$(TOP)/final.key: FORCE $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
+# Repair on the extracted wires of the route, as a scripted ECO. Extraction
+# runs in a session of its own, since it drops the router's patches from
+# the database in memory.
+$(TOP)/eco.key: FORCE $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
+                flow/mcw_top/extract.tcl flow/mcw_top/eco.tcl
+	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.key
+	$(TOP_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/eco_extract.log \
+	  flow/mcw_top/extract.tcl
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/eco.log \
+	  flow/mcw_top/eco.tcl
+
+$(TOP)/final.key: FORCE $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.key

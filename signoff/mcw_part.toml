@@ -2,7 +2,7 @@
 # mcw_part.toml : sign-off configuration of the writer partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/mcw_part.limits.toml"
+include = ["signoff/mcw_part.limits.toml", "signoff/mcw_part.sources.toml"]
 design  = "designs/mcw_part.json"
 
 [files]
@@ -71,6 +71,18 @@ output_pct = [0.0, 40.0]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The partition is fed where the top's M7 straps land on its M6 pins, at the
+# position with the fewest landings, so that its own drop includes the run
+# along its M6 straps between landings. The top's grid script writes these
+# points, and the committed copy must equal the built one.
+[[rebuilt]]
+committed = "signoff/mcw_part.sources.toml"
+built     = "build/mcw_top/part_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Macros

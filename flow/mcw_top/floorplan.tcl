@@ -243,13 +243,47 @@ foreach port [find_ports {ing_* rdreq_* rdata_*}] {
   place_port $port $edge $layer [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-# Egress ports below columns 0 to 2, port by port, on M7 over the south row
+# Egress ports below columns 0 to 2, port by port, on M7 over the south row.
+# They take free tracks outside the south row's corridors (pdn.tcl), which
+# are left to the partitions' own wires, spread evenly over the tracks left.
 set egress {}
 for {set port 0} {$port < 32} {incr port} {
   lappend egress "desc_valid\[$port\]" {*}[bus_bits desc_data [expr {28 * $port}] [expr {28 * $port + 27}]]
   lappend egress "wm_valid\[$port\]" {*}[bus_bits wm_epoch [expr {16 * $port}] [expr {16 * $port + 15}]]
 }
-spread_ports $egress south M7 [expr {[lindex $column_x 0] + 1.0}] [expr {[lindex $column_x 2] + $part_width - 1.0}]
+set m7_layer  [$tech findLayer M7]
+set m7_coords [[$block findTrackGrid $m7_layer] getGridX]
+set m7_pitch  [expr {[lindex $m7_coords 1] - [lindex $m7_coords 0]}]
+set egress_west [dbu [expr {[lindex $column_x 0] + 1.0}]]
+set egress_east [dbu [expr {[lindex $column_x 2] + $part_width - 1.0}]]
+set strap_spans(south,M7) [edge_strap_spans south $m7_layer]
+set free_tracks {}
+for {set index 0} {$index < [llength $m7_coords]} {incr index 2} {
+  set coord [lindex $m7_coords $index]
+  if {$coord < $egress_west || $coord > $egress_east || [info exists taken_tracks(south,M7,$index)]} {
+    continue
+  }
+  set free 1
+  foreach span [concat $strap_spans(south,M7) $south_corridors] {
+    if {$coord > [lindex $span 0] && $coord < [lindex $span 1]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend free_tracks $coord
+  }
+}
+if {[llength $free_tracks] < [llength $egress]} {
+  error "[llength $free_tracks] free M7 tracks for [llength $egress] egress ports"
+}
+puts "floorplan: [llength $egress] egress ports on [llength $free_tracks] free M7 tracks"
+set step [expr {double([llength $free_tracks]) / [llength $egress]}]
+set index 0
+foreach port $egress {
+  place_port $port south M7 [microns [lindex $free_tracks [expr {int(($index + 0.5) * $step)}]]]
+  incr index
+}
 
 # West edge: the core clock at the spine, the register port, resets and the
 # management clock above it, test controls and the top's chains below it,

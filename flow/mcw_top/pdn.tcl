@@ -37,13 +37,140 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
+# Corridors over the south row
+# ----------------------------------------------------------------------------
+
+# The partition's south-edge pins stand at a 0.096 um pitch, six to a global
+# routing cell. Over the south row their wires run straight on M7, up to the
+# spine from the south row's own pins and down to the ports from the north
+# row's read pins, and no layer over a partition can take a jog. Where an M7
+# strap crossed such a bundle, the cells beside it kept four tracks for five
+# or six wires, and the global route overflowed by one cell along the whole
+# partition height (run T9c). A strap over the south row is therefore left
+# out where more than a few pins lie within its reach. Leaving out every
+# strap over the pin groups took the partition's own drop from 0.231% to
+# 0.546% (trials R13a and R13b, runs/top_route_t10.rst), so only the
+# crowded ones go. The clock and reset pins, fed from the channel, count
+# for nothing.
+set corridor_reach 0.6
+set corridor_pins  6
+
+proc corridor_pin_xs {master} {
+  set xs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in {core_clk core_rst_n}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  return $xs
+}
+
+# The pin groups over the south row, {x0 x1} in die coordinates, which the
+# egress ports leave to the partitions' own wires
+set south_corridors {}
+foreach inst [find_instances mcw_part * 8] {
+  set box [$inst getBBox]
+  if {[$box yMax] > [dbu $spine_middle]} {
+    continue
+  }
+  set spans {}
+  foreach x [lsort -integer [corridor_pin_xs [$inst getMaster]]] {
+    set x [expr {[$box xMin] + $x}]
+    if {[llength $spans] && $x - [lindex $spans end 1] <= [dbu 2.0]} {
+      lset spans end 1 $x
+    } else {
+      lappend spans [list $x $x]
+    }
+  }
+  foreach span $spans {
+    lappend south_corridors [list [expr {[lindex $span 0] - [dbu $corridor_reach]}] [expr {[lindex $span 1] + [dbu $corridor_reach]}]]
+  }
+}
+
+# M7 straps of the grid as built, {x0 x1} in dbu
+proc m7_straps {} {
+  global block tech
+  set m7 [$tech findLayer M7]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m7} {
+          lappend straps [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+
+proc crowded_straps {} {
+  global block spine_middle corridor_reach corridor_pins
+  set crowded {}
+  set straps [m7_straps]
+  foreach inst [find_instances mcw_part * 8] {
+    set box [$inst getBBox]
+    if {[$box yMax] > [dbu $spine_middle]} {
+      continue
+    }
+    set pin_xs [lmap x [corridor_pin_xs [$inst getMaster]] {expr {[$box xMin] + $x}}]
+    foreach strap $straps {
+      lassign $strap x0 x1
+      if {$x1 < [$box xMin] || $x0 > [$box xMax]} {
+        continue
+      }
+      set count 0
+      foreach x $pin_xs {
+        if {$x >= $x0 - [dbu $corridor_reach] && $x <= $x1 + [dbu $corridor_reach]} {
+          incr count
+        }
+      }
+      if {$count > $corridor_pins} {
+        lappend crowded [list $x0 $x1 [$box yMax]]
+      }
+    }
+  }
+  return $crowded
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcw_part -halo {1.08 1.08 1.08 1.08}
+# The top's straps stop half a row short of the rows' own 1.08 um halo, so
+# that the M5 straps cross the rails of the rows next to a partition. With
+# equal halos the straps ended on those rails, and the spine's first VSS
+# rail had 4 via stacks to M5 where its neighbours had 98 (run TS1).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcw_part -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# The grid is built a second time with the crowded straps blocked over the
+# south row and the south channel. The blocks are then taken away, so that
+# the corridors stay open to signal wires.
+set corridor_blocks {}
+set m7 [$tech findLayer M7]
+foreach strap [crowded_straps] {
+  lassign $strap x0 x1 y1
+  lappend corridor_blocks [odb::dbObstruction_create $block $m7 $x0 [[$block getDieArea] yMin] $x1 $y1]
+}
+pdngen -ripup
+pdngen
+foreach obstruction $corridor_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "pdn: [llength $corridor_blocks] crowded M7 straps left out over the south row"
 
 # ----------------------------------------------------------------------------
 # Bump feed points
@@ -113,6 +240,84 @@ puts $handle "# that it builds: $bumps bumps, left out at [join $omitted {, }]."
 foreach net {VDD VSS} {
   puts $handle "power.sources.$net = \["
   puts $handle "  [join $points($net) ",\n  "],"
+  puts $handle "\]"
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Partition feed points
+# ----------------------------------------------------------------------------
+
+# The partition's own drop is counted from the vias that join the top's M7
+# straps to its M6 pins, in partition coordinates, at the position with the
+# fewest of them. The committed copy of this file must equal the built one.
+proc landing_points {inst} {
+  global block
+  set box [$inst getBBox]
+  set points {}
+  foreach net_name {VDD VSS} {
+    set pin_boxes {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[[$pin_box getTechLayer] getName] eq "M6"} {
+          lappend pin_boxes [list [expr {[$box xMin] + [$pin_box xMin]}] [expr {[$box yMin] + [$pin_box yMin]}] \
+                                  [expr {[$box xMin] + [$pin_box xMax]}] [expr {[$box yMin] + [$pin_box yMax]}]]
+        }
+      }
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+          continue
+        }
+        if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set on_pin 0
+        foreach pin_box $pin_boxes {
+          lassign $pin_box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set on_pin 1
+            break
+          }
+        }
+        if {!$on_pin} {
+          continue
+        }
+        lappend points [list $net_name [microns [expr {$x - [$box xMin]}]] [microns [expr {$y - [$box yMin]}]]]
+      }
+    }
+  }
+  return [lsort -unique $points]
+}
+
+set sparsest {}
+foreach inst [find_instances mcw_part * 8] {
+  set landings [landing_points $inst]
+  puts "pdn: [$inst getName] has [llength $landings] M7 landings"
+  if {![llength $landings]} {
+    error "no M7 landing on [$inst getName]"
+  }
+  if {![llength $sparsest] || [llength $landings] < [llength [lindex $sparsest 1]]} {
+    set sparsest [list [$inst getName] $landings]
+  }
+}
+lassign $sparsest sparsest_name sparsest_points
+
+set handle [open $build/part_sources.toml w]
+puts $handle "# Feed points of mcw_part, written by flow/mcw_top/pdn.tcl from the top's"
+puts $handle "# grid: its M7 landings on the partition's M6 pins at $sparsest_name."
+foreach net {VDD VSS} {
+  set net_points {}
+  foreach point $sparsest_points {
+    lassign $point point_net x y
+    if {$point_net eq $net} {
+      lappend net_points [format {["M6", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $handle "power.sources.$net = \["
+  puts $handle "  [join $net_points ",\n  "],"
   puts $handle "\]"
 }
 close $handle

@@ -1,0 +1,82 @@
+..  --------------------------------------------------------------------------
+..  top_route_t10.rst : top grid, corridors and clock balance of run T10
+..  --------------------------------------------------------------------------
+
+=====================================================
+Run T10: top grid, south-row corridors, clock balance
+=====================================================
+
+1. The spine's first VSS rail
+=============================
+
+Run TS1 read a VSS drop of 31.82% along the spine's first row above the
+south partitions. The rows stop 1.08 um from a partition, and the top
+grid's macro halo around the partitions was also 1.08 um, so the M5 straps
+ended exactly on the first rail of the spine (y 123.12 um) and on the last
+one below the north row. pdngen made no via where a strap covered half the
+rail's width. The halo is now 0.54 um, half a row, so that the straps cross
+those rails.
+
+The via stacks from M2 to M5 on the rails next to the south row, counted in
+the floorplan database of each grid, are listed in the table below (trial
+T10f, floorplan only).
+
+=============================  ===========  ===========
+Rail                           TS1 grid     T10 grid
+=============================  ===========  ===========
+VSS, y 123.12 um (spine)       4            137
+VDD, y 123.39 um (spine)       98           137
+VDD, y 171.99 um (spine top)   not counted  137
+VSS, y 172.26 um (spine top)   not counted  137
+=============================  ===========  ===========
+
+The IR maps of the new grid come from the routed database of T10, which
+had not been built when this record was written.
+
+2. Crowded M7 straps over the south row
+=======================================
+
+T9c's global route left 1,634 congestion items, 1,164 of them vertical cells
+with a capacity of 4 and a usage of 5, in six whole-height corridors over
+the south row (x 46.7, 101.5, 259.4, 275.9, 286.1 and 399.6 um) and one of
+capacity 0 at x 294.7 um. Each lies where an M7 strap crosses a bundle of
+partition pins. The partition's south-edge pins stand at a 0.096 um pitch,
+up to six in a routing cell of 0.57 um, and their wires run straight over
+the south row on M7: up to the spine from the south row's own spine pins
+(x 54.5 to 107.2 um in the partition) and down to the ports from the north
+row's read pins (x 26.9 to 39.1 and 135.5 to 147.7 um). No layer over a
+partition takes a jog, since the partition fills M1 to M6 and M8 carries
+no signal. Five nets met four free tracks beside a strap, and the router
+found no jog for the fifth in its congestion rounds::
+
+    violation type: Vertical congestion
+        srcs: net:spine_net_7666658 net:spine_net_7696661 net:net9668 ...
+        comment: capacity:4 usage:5 overflow:1
+        bbox = (101.4600, 7.9800) - (102.0300, 8.5500) on Layer -
+
+More congestion rounds did not help: ten rounds on T9c's tree (trial
+T10g, 4 threads) left 3,166 overflowed edges against 1,709 after three,
+1,907 of them on M6 in the spine.
+
+The straps over the south row are now left out where more than six of
+those pins lie within 0.6 um of the strap. The grid is built, the crowded
+straps are found, and the grid is built again with M7 blocked there. The
+egress ports take M7 tracks that are free of straps and outside the pin
+groups, spread evenly. The trials on the partition's own drop, each fed
+only at the M7 landings of one partition position (design review, R13),
+are listed in the table below. The partition database is that of run S4.
+
+=======  ==========================================  ========  =======  =======
+Trial    Straps over the south row                   Landings  VDD      VSS
+=======  ==========================================  ========  =======  =======
+R13a     all (a north-row position, u_part0)          1,302     0.231%   0.218%
+R13b     none over any pin group (u_part6)            630       0.546%   0.545%
+R13c     none where more than six pins are near       966       0.229%   0.246%
+=======  ==========================================  ========  =======  =======
+
+R13b put its worst drop at the free-list regfile's clock buffer (68.9,
+26.7 um), in the 26 um group without landings. R13c leaves out 29 straps
+over the four south partitions and keeps the partition within its 0.4%.
+Its feed points, written by the grid script for the position with the
+fewest landings (u_part6), are the partition's ``power.sources`` in
+sign-off (``signoff/mcw_part.sources.toml``).
