@@ -32,24 +32,48 @@ include scripts/ir_map.mk
 
 test: ci
 
-ci: lock bench-signoff xcheck proofs proofs-bad early check-part-floorplan check-part-floorplan-bad
+# The top's mutant analysis is the longest step. Its first part keeps two
+# threads busy for about 15 minutes and its mutant runs use every thread it
+# is given, so it gets three quarters of the threads and every other check
+# runs beside it on the rest. Each check's output is printed whole when it
+# ends.
+CI_SIDE_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 4 : 1 )))
+CI_TOP_THREADS  = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) - $(THREADS) / 4 : 1 )))
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j $$(( $(CI_SIDE_THREADS) + 1 )) \
+	  THREADS=$(CI_SIDE_THREADS) TOP_CHECK_THREADS=$(CI_TOP_THREADS) ci-checks
+
+.PHONY: ci-checks bench-signoff-top bench-signoff-part early-part early-top early-part-views
+ci-checks: lock bench-signoff xcheck proofs proofs-bad early check-part-floorplan check-part-floorplan-bad
 
 lock:
 	$(SIGNOFF) lock
 
+TOP_CHECK_THREADS ?= $(THREADS)
+
+bench-signoff: bench-signoff-top bench-signoff-part
+
+bench-signoff-top:
+	$(SIGNOFF) run signoff/mcw_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_CHECK_THREADS)
+
 # Mutants of the partition repeat the same bench through one partition and
 # run in the full sign-off.
-bench-signoff:
-	$(SIGNOFF) run signoff/mcw_top.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/mcw_part.toml --only lock,design,bench,coverage
+bench-signoff-part:
+	$(SIGNOFF) run signoff/mcw_part.toml --only lock,design,bench,coverage -j $(THREADS)
 
-# The top is judged against views of the placed partition.
-early:
-	$(MAKE) mcw_part-place
-	$(MAKE) mcw_part-views PART_VIEW_SOURCE=3_place
-	$(MAKE) mcw_top-synth
-	$(SIGNOFF) run signoff/mcw_part.toml --early build/mcw_part/3_place.odb
-	$(SIGNOFF) run signoff/mcw_top.toml --early build/mcw_top/1_synth.v
+# The top is judged against views of the placed partition. The views need a
+# make of their own, since their source stage is read with the makefile.
+early: early-part early-top
+
+early-part: $(PART)/3_place.odb
+	$(SIGNOFF) run signoff/mcw_part.toml --early $< -j $(THREADS)
+
+early-part-views: $(PART)/3_place.odb
+	$(MAKE) mcw_part-views PART_VIEW_SOURCE=3_place THREADS=1
+
+early-top: $(TOP)/1_synth.v early-part-views
+	$(SIGNOFF) run signoff/mcw_top.toml --early $< -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI
