@@ -25,6 +25,7 @@ include model/proofs/proofs.mk
 include scripts/scan_shift.mk
 include scripts/checks.mk
 include scripts/ir_map.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Tests run on every landing
