@@ -113,6 +113,8 @@ keeps the scan arcs. The top's functional SDC sets the scan ports false for
 setup and the resets false for hold, so its models give the scan inputs
 hold arcs only and the resets setup arcs only. Setup at the scan ports in
 ``shift`` is therefore timed with the shift SDC and not with the models.
+The SDC's derates (5% on cells and nets, 10% on the macros) are inside every
+arc of the models, so a chip flow must not derate the block's arcs again.
 The clock pins carry the insertion delay of the
 level's tree as minimum and maximum clock tree paths.
 
