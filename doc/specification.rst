@@ -49,12 +49,48 @@ a plan figure unless a run is named.
 --------------------
 
 ``core_clk`` enters at the west edge at the height of the spine. The top's
-tree runs east along the spine and down the plain channels to the clock pin
-in the middle of each partition's south edge. The pins of the north row face
-the spine, and those of the south row are reached through the plain channels
-and the south edge channel. The top's tree is balanced to the partitions'
-clock pins with each partition's own insertion delay counted, so the port
-registers of the top and of all partitions see the same mean arrival.
+tree has three parts. A trunk of BUFx12 cells, one every 100 um, runs east
+along the middle of the spine to the root of the top's register tree. From
+the trunk's end a feed of the same cells runs to each partition's clock
+pin in the middle of its south edge: straight up or down for the north
+row, and down the plain channel west of the partition and along the south
+edge channel for the south row. The register tree is built by the tree
+builder in clusters of at most 16 registers within 25 um, and a register
+more than 30 um from its leaf cell gets a clock buffer of its own. The
+trunk, feeds and branches are routed on M5 to M7. The global router takes
+leaf nets as signals whatever the clock's layer range says, so leaf nets
+lie mostly on M2 and M3, and they are kept short instead.
+
+The tree is balanced twice. After placement it is balanced on estimated
+wires: the feeds are delayed to the latest partition pin, and the register
+tree to the partitions' registers less a lead. On the global routes it is
+balanced again, because the routed wires rose unevenly (run T9c): early
+leaves get delay cells up to the 90th percentile of the leaves' mean
+arrivals, the feeds are delayed to the pin arrival that the lead asks, and
+the register tree is delayed behind them where the pins are already later.
+The routed stage then delays any port register that is still early by more
+than 80% of the port skew limit.
+
+The figures that the tree must reach are listed in the table below. The
+lead of the top's registers is half the difference between the worst paths
+into and out of the partitions in run T5, and the port skew target leaves
+a fifth of the limit for the detailed route.
+
+=================================================  ==================================
+Figure                                             Target
+=================================================  ==================================
+Port skew, every port register from the mean       at most 37.7 ps on the global
+                                                   routes, at most 47.2 ps at sign-off
+                                                   at SS, TT and FF
+Clock slew at every register                       at most 60 ps at TT
+Lead of the top's registers' mean arrival          60 ps, within 10 ps, at SS
+over the partitions' registers' mean
+Partition clock pins                               within 20 ps of each other at SS
+Insertion delay of the top's registers             at most 1,000 ps at SS and 600 ps
+                                                   at FF (the partitions' own 306 ps
+                                                   and 176 ps included in their pins'
+                                                   targets)
+=================================================  ==================================
 
 ``mgmt_clk`` is asynchronous and reaches only the management side of the
 register port. The request and the acknowledge cross through two-stage

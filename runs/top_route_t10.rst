@@ -80,3 +80,33 @@ over the four south partitions and keeps the partition within its 0.4%.
 Its feed points, written by the grid script for the position with the
 fewest landings (u_part6), are the partition's ``power.sources`` in
 sign-off (``signoff/mcw_part.sources.toml``).
+
+3. Partition hold margin (trial P5)
+===================================
+
+The partition kept +5.4 ps of hold at FF in run S4, and flat timing reads a
+block's hold 4 to 6 ps worse than the block alone. Trial P5 raised the
+hold margin of the partition's global-route repair from 14 to 20 ps and
+that of its routed ECO from 10 to 12 ps (a margin of 16 ps in the ECO first
+stopped with RSZ-0060, since it wanted more than 2% of the cells in hold
+buffers). Its results against S4, from the flow's final reports, are
+listed in the table below.
+
+==================================  ===========  ===========
+Figure                              S4           P5
+==================================  ===========  ===========
+Setup WNS at SS                     +12.1 ps     +19.0 ps
+Hold at FF, register to register    +5.4 ps      +9.7 ps
+Hold at FF, from core_rst_n         above 5.4    +1.6 ps
+Cell area                           3,347.6 um2  3,476.2 um2
+Utilization                         53.82%       54.51%
+==================================  ===========  ===========
+
+The global-route repair found 2,941 endpoints within the wider margin and
+could not reach it ("Unable to repair all hold checks within margin",
+RSZ-0064); its buffers and the setup repair after them added 2.2% of cell
+area. P5 breaks the outline's utilization of 53% within one point, so it
+was not taken. With S4 at 53.82%, the outline leaves about 0.2 points for
+hold buffers, and the partition's own hold margin stays at S4's figure.
+The flat timing of T10 reads the partition's own paths inside the
+hierarchy instead (section 6).

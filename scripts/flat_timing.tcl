@@ -268,6 +268,39 @@ foreach {check slack} [list setup $setup hold $hold] {
   }
 }
 
+# Hold inside each partition, from and to its own registers, which the
+# partition alone reads 4 to 6 ps better than the hierarchy does
+set inner_hold ""
+set inner_endpoint none
+if {[llength $partitions]} {
+  set registers [all_registers -cells]
+  foreach partition $partitions {
+    set own {}
+    foreach cell $registers {
+      if {[string first $partition/ [get_full_name $cell]] == 0} {
+        lappend own $cell
+      }
+    }
+    if {![llength $own]} {
+      fail "no register inside $partition"
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -from $own -to $own -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no hold path inside $partition"
+      continue
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    if {$inner_hold eq "" || $slack < $inner_hold} {
+      set inner_hold $slack
+      set inner_endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+    }
+  }
+  if {$inner_hold ne "" && $inner_hold < 0} {
+    fail [format "hold slack %.1f ps inside a partition in %s at %s" $inner_hold $mode $corner]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock arrival by level
 # ----------------------------------------------------------------------------
@@ -314,6 +347,10 @@ puts $handle [format "%-28s %s" corner $corner]
 foreach {check slack endpoint} [list setup $setup $setup_endpoint hold $hold $hold_endpoint] {
   puts $handle [format "%-28s %s" ${check}_slack_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}]]
   puts $handle [format "%-28s %s" ${check}_endpoint [expr {$endpoint eq "" ? "none" : $endpoint}]]
+}
+if {[llength $partitions]} {
+  puts $handle [format "%-28s %s" inner_hold_slack_ps [expr {$inner_hold eq "" ? "none" : [format %.1f $inner_hold]}]]
+  puts $handle [format "%-28s %s" inner_hold_endpoint $inner_endpoint]
 }
 puts $handle [format "%-28s %d" unannotated_drivers [llength $unannotated]]
 puts $handle [format "%-28s %d" unclocked_registers [llength $unclocked]]
