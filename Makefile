@@ -25,6 +25,8 @@ include model/proofs/proofs.mk
 include scripts/scan_shift.mk
 include scripts/checks.mk
 include scripts/ir_map.mk
+include scripts/bist_gatesim.mk
+include scripts/virus_activity.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
