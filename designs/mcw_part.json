@@ -57,7 +57,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +regfile_fault_macro=u_part0.u_free_b0.u_macro +regfile_fault_word=37 +regfile_fault_bit=19 +regfile_fault_value=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,3 +183,75 @@ second of ST5. BT5 gives ``rtl_simulation_s`` 24.8 and ``bench_max_cycles``
   not see the top mutants. Its verdicts are the same as before, 48 caught,
   3 proved equivalent and survivors 13 and 24.
 * Coverage was not rerun.
+
+8. Partition mutant 24 killed
+=============================
+
+The model of the 64x64 register file can now hold one stuck cell.
+``+regfile_fault_macro`` names the last levels of one instance's path, and
+``+regfile_fault_word``, ``+regfile_fault_bit`` and ``+regfile_fault_value``
+give the cell. A read of that word returns the bit at the stuck value.
+Without ``+regfile_fault_macro`` the model behaves as before, so every other
+run and check sees a fault-free macro. A level of the path matches when it
+ends in the named level, because the gate-level runs of sign-off flatten the
+netlist and rename ``u_free_b0.u_macro`` to ``u_u_free_b0.u_macro``. The
+plusargs differ from those of the 256x128 fault model of the gate-level BIST
+simulation, so neither model takes the other's fault.
+
+The partition's bench has a third run, ``test=bist_fault``, with bit 19 of
+word 37 of ``u_part0.u_free_b0.u_macro`` stuck at 1. The top's bench keeps
+its twelve runs. The run starts the BIST of partitions 0 and 1 on the idle
+block from the register port. Partition 0 must end with BIST_STATUS
+0x00002004 (done, pass low, fail bit 13 alone) and partition 1 with
+0x0000000c. The run also fails when ``+regfile_fault_macro`` is missing or
+names no free-list macro. ``make bench`` runs it after the top's twelve, with
+the plusargs of the partition's design file.
+
+The runs behind this section are listed in the table below.
+
+====  ============================================================================  ==============================================
+Run   What was run                                                                  Result
+====  ============================================================================  ==============================================
+MP5b  ``signoff run signoff/mcw_part.toml --only mutants -j 4``                     PASS, 29 of 30 caught, 20 of 20 control, 226 s
+BP5b  ``signoff run signoff/mcw_part.toml --only lock,design,bench,coverage -j 4``  PASS, 26 of 26 items
+GP5b  ``signoff run signoff/mcw_part.toml --only gatesim -j 4``                     PASS, 6 of 6 items, 214 s
+SP5b  ``test=bist_fault`` on a copy of the RTL with the mutant applied              BENCH FAIL, as expected
+BT5b  ``make bench`` and ``make xcheck`` with the changed bench and model           13 runs pass, XCHECK PASS
+====  ============================================================================  ==============================================
+
+In MP5b mutant 24 is caught by the new run, which fails with ``BENCH FAIL
+part 0: BIST_STATUS 0000000c at the end, expected 00002004``. The partition's
+bar figures are 96.7% (29 of 30, with 3 proved equivalent) and 100% (20 of
+20 in control logic). Mutant 13 is the one survivor left (section 4). SP5b
+applies ``tests/cases/mcw_part_bist_mutant24.patch`` to a copy of the RTL,
+which is the mutant written as source, and the run fails with the same line.
+In GP5b the fault is planted in each of the four starts on the synthesized
+and on the final netlist, and every run passes. BP5b gives 100% of lines and
+branches, as before, and BT5b gives the same cycle counts for the top's
+twelve runs as the previous bench.
+
+The time of the new run is listed in the table below, against the two
+older runs of the partition's bench. The wall times depend on the load of
+the machine.
+
+======================================  =========================  ==============
+Measure                                 ``workload`` and ``bist``  ``bist_fault``
+======================================  =========================  ==============
+Simulated cycles                        98,526                     3,583
+Wall time in BP5b                       4.30 s                     0.09 s
+Wall time in MP5b, reference runs       16.1 to 17.5 s             0.79 to 0.85 s
+Wall time in GP5b, synthesized, seed 1  11.9 s                     0.74 s
+Wall time in GP5b, final, seed 1        29.8 s                     1.40 s
+======================================  =========================  ==============
+
+The run adds 3.6% to the partition's simulated cycles. BP5b gives
+``rtl_simulation_s`` 4.385 for the three runs.
+
+Some weaknesses remain. Only the free list of bank 0 has a faulty-macro run.
+A mutant that turns off the compare of another macro (bits 8 to 12, 14 and
+15 of BIST_STATUS) would survive in the same way, and only the 64x64 model
+has a fault hook. The top's bench has no room for the run, so the same
+mutant drawn in the top's check would still survive there, and the top's
+check was not rerun. Sign-off cuts a run's name at 100 characters in
+``mutants.csv`` and in its log names (``...regfile_fault_bi``), while the
+``.cmd`` files keep the full plusargs.

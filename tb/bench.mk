@@ -16,6 +16,11 @@ BENCH_JOBS   ?= 4
 BENCH_RUNS   := workload multicast collide exhaust epoch_k0 epoch_k6 bist \
                 core_reset mgmt_reset core_sweep mgmt_sweep random
 
+# The partition's own run plants a stuck bit in a free-list macro, so it takes
+# its fault plusargs from the partition's design file.
+BENCH_PART_DESIGN := designs/mcw_part.json
+BENCH_FAULT_ARGS  := $(shell python3 -c "import json; print(*[a for a in json.load(open('$(BENCH_PART_DESIGN)'))['bench']['plusargs'] if a.startswith('+test=bist_fault ')])" 2>/dev/null)
+
 BENCH_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                 --x-initial unique --x-assign unique -O1 --top-module mcw_tb
@@ -38,10 +43,12 @@ bench-build: $(BENCH_DIR)/obj/bench
 # and no line reports a failure.
 bench: $(BENCH_DIR)/obj/bench
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) bist_fault; do \
 	  log=$(BENCH_DIR)/run.$$run.log; \
+	  arguments=+test=$$run; \
+	  if [ $$run = bist_fault ]; then arguments="$(or $(BENCH_FAULT_ARGS),+test=bist_fault)"; fi; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \

@@ -179,6 +179,7 @@ module mcw_tb;
   bit          bist_prev   [PARTS];
   bit          bist_drain_seen [PARTS];
   bit          bist_run_seen   [PARTS];
+  logic [31:0] bist_expected   [PARTS];
 
   // Descriptor traffic seen per port and partition
   longint      desc_seen      [PARTS];
@@ -227,6 +228,7 @@ module mcw_tb;
       bist_prev[p]         = 1;
       bist_drain_seen[p]   = 0;
       bist_run_seen[p]     = 0;
+      bist_expected[p]     = 32'h0000_000c;
       desc_seen[p]         = 0;
       accept_now[p]        = 0;
       for (int q = 0; q < PORTS; q++)
@@ -1569,8 +1571,8 @@ module mcw_tb;
         if (status[2]) begin
           done[p] = 1;
           left--;
-          if (status !== 32'h0000_000c)
-            fail($sformatf("part %0d: BIST_STATUS %h at the end, expected done and pass", p, status));
+          if (status !== bist_expected[p])
+            fail($sformatf("part %0d: BIST_STATUS %h at the end, expected %h", p, status, bist_expected[p]));
         end
       end
     end
@@ -1763,6 +1765,46 @@ module mcw_tb;
     reg_expect(part_reg(7, BIST_STATUS), 32'hc, '1, "BIST status kept after traffic");
 
     bist_all_in_flight();
+  endtask
+
+  // ==========================================================================
+  // Test: BIST of a faulty free list
+  // ==========================================================================
+
+  // The free-list macro named by +regfile_fault_macro reads one bit stuck, so
+  // its partition must end done with that list's fail bit alone and pass low.
+  // The paired partition runs its BIST alongside and must pass.
+  task automatic test_bist_fault();
+    string  target;
+    int     faulty_part;
+    int     faulty_bank;
+    longint started [PARTS];
+    bit     drain   [PARTS];
+    int     parts   [$];
+
+    faulty_part = -1;
+    faulty_bank = -1;
+    if ($value$plusargs("regfile_fault_macro=%s", target))
+      for (int p = 0; p < PARTS; p++)
+        for (int b = 0; b < 2; b++)
+          if (target == $sformatf("u_part%0d.u_free_b%0d.u_macro", p, b)) begin
+            faulty_part = p;
+            faulty_bank = b;
+          end
+    if (faulty_part < 0) begin
+      fail("test bist_fault needs +regfile_fault_macro=u_partN.u_free_bB.u_macro");
+      return;
+    end
+
+    // Fail bits 13 and 14 belong to the free lists of banks 0 and 1
+    bist_expected[faulty_part] = 32'h0000_0004 | (32'h1 << (13 + faulty_bank));
+    parts = '{faulty_part, faulty_part ^ 1};
+    foreach (parts[i]) begin
+      started[parts[i]] = now_cycle();
+      drain[parts[i]]   = 0;
+      bist_start(parts[i]);
+    end
+    bist_finish(parts, drain, started);
   endtask
 
   // ==========================================================================
@@ -2457,6 +2499,7 @@ module mcw_tb;
       "workload":    limit_cycles = 60000;
       "epoch_k0":    limit_cycles = 120000;
       "bist":        limit_cycles = 100000;
+      "bist_fault":  limit_cycles = 20000;
       default:       limit_cycles = 80000;
     endcase
     fork
@@ -2481,6 +2524,7 @@ module mcw_tb;
       "epoch_k0":    test_epoch_k0();
       "epoch_k6":    test_epoch_k6();
       "bist":        test_bist();
+      "bist_fault":  test_bist_fault();
       "core_reset":  test_core_reset();
       "mgmt_reset":  test_mgmt_reset();
       "core_sweep":  test_core_sweep();
