@@ -116,9 +116,12 @@ specification is named.
        counted at neither level, since the shares of 0.4% and 2.0% assume
        ideal pins.
      - serious
-     - The partition's IR run is fed only at the M7 landing pattern of its
-       top position, the sparsest one. Open until the grids exist.
-     - partition IR run in runs/, planned
+     - The partition's IR run is fed only at the M7 landings of its top
+       position with the fewest of them, written by the top's grid script
+       (``signoff/mcw_part.sources.toml``, held equal to the built copy).
+     - trials R13a to R13c (0.229% VDD, 0.246% VSS at the sparsest
+       position, ``runs/top_route_t10.rst`` section 2); the partition's
+       sign-off IR check
    * - R14
      - BIST starts while a cell is still in the ingress skid buffer,
        because ``ing_ready`` is registered and one more cell can arrive.
@@ -181,3 +184,54 @@ specification is named.
        and on a synthesis with every module kept (make
        top-cell-count-units), failing on
        ``tests/cases/mcw_top_bad_cell_count.v`` (make top-cell-count-bad)
+   * - R20
+     - The top's first spine row has its VSS rail on the edge of the grid's
+       halo around the partitions, where the M5 straps ended, so the rail
+       got 4 via stacks up to M5 where its neighbours had 98 and dropped
+       31.82% (run TS1).
+     - serious
+     - The grid's halo is half a row, less than the rows' own halo, so that
+       the straps cross the rails next to a partition.
+     - via count of the floorplan database (137 on that rail, run T10),
+       the top's sign-off IR check and IR maps
+   * - R21
+     - M7 straps over the south row crossed bundles of partition pins at a
+       0.096 um pitch, whose wires run straight on M7 with no layer to jog
+       on over a partition; cells beside a strap kept four tracks for five
+       or six wires and the global route overflowed along whole corridors
+       (run T9c).
+     - serious
+     - Straps with more than six such pins within 0.6 um are left out over
+       the south row, and the egress ports take free tracks outside the pin
+       groups and west of the keep-out.
+     - the global route's congestion report of each run (T10a: M7 overflow
+       from 1,164 corridor cells to 69 edges), partition IR trial R13c
+   * - R22
+     - The top's tree was balanced on estimated wires; its routes rose
+       unevenly, so the top's registers trailed the partitions' by 94 to
+       168 ps, port registers spread 99.2 ps from the mean against 47.2 ps,
+       and reset copies far from their leaf read 175 ps of clock slew
+       (runs T9c, TS1).
+     - serious
+     - Balance again on the global routes (leaf delay cells, feeds, register
+       tree), a clock buffer beside any register 30 um or more from its
+       leaf, early port registers delayed in the routed ECO, and the figures
+       of specification section 2.1.
+     - the flow's clock figures at each stage, the top's sign-off clocks
+       check, flat timing's arrival by level
+   * - R23
+     - Nothing was repaired on the routed wires of the top, and the epoch
+       broadcast into the south-east partition kept a 285 um leg at 1.41 ns
+       of slew (run TS1).
+     - serious
+     - Repair on the global routes in the flow, and a scripted ECO stage on
+       the extracted routed database (``flow/mcw_top/eco.tcl``).
+     - the top's sign-off slack and electrical checks
+   * - R24
+     - In scan shift the resets' removal into the reset synchronizers
+       failed by 139.5 ps (run TS1), although the synchronizers are bypassed
+       by ``test_mode`` and the tester holds the resets released.
+     - minor
+     - The shift constraints hold both resets at 1 by case analysis, with
+       the reason (specification, section 8).
+     - the top's sign-off slack check in shift

@@ -56,6 +56,10 @@ T9c    mcw_top   final       -349.4   -269304   -91.8     \-        875  6642   
 T9r    mcw_top   global rt.  -286.4   -139042   -93.8     \-        \-   6581    top_route_t6.rst
 TS1    mcw_top   sign-off    -349.4   -237500   -91.8     \-        76   6642    top_route_t6.rst
 TS2    mcw_top   sign-off    -349.4   -237500   -91.8     \-        76   6642    top_route_t6.rst
+T10a   mcw_top   global rt.  -322.0   \-        -54.7     1550      \-   \-      top_route_t10.rst
+P5     mcw_part  final       +19.0    0.0       +1.6      0         0    3476    top_route_t10.rst
+PS5    mcw_part  sign-off    +12.1    0.0       5.4       0         0    3348    top_route_t10.rst
+T10    mcw_top   clock tree  -36.4    -622.7    -14.3     \-        \-   6680    top_route_t10.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

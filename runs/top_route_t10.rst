@@ -110,3 +110,20 @@ was not taken. With S4 at 53.82%, the outline leaves about 0.2 points for
 hold buffers, and the partition's own hold margin stays at S4's figure.
 The flat timing of T10 reads the partition's own paths inside the
 hierarchy instead (section 6).
+
+4. Partition sign-off PS5
+=========================
+
+The partition was rebuilt from its global route with S4's settings after
+trial P5 and gave the same database (setup +12.1 ps, hold +5.4 ps at FF,
+53.82%). Its whole sign-off run PS5 (commit bf761b9, with the grid of
+section 2 built) read the new feed points and the bench's new runs::
+
+    PASS  ir           drop/VDD 0.22929 % (at most 0.4), drop/VSS 0.24557 % (at most 0.4)
+    PASS  rebuilt      signoff/mcw_part.sources.toml equals build/mcw_top/part_sources.toml
+    PASS  mutants      96.667 % (at least 85), 29 of 30 caught; control 20 of 20
+    SIGNOFF PASS mcw_part: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The survivor left is mutant 13, an idle SRAM enable whose only effect is
+on read data that the interface specification calls undefined
+(``runs/mutants_s5.rst``).
