@@ -127,3 +127,72 @@ section 2 built) read the new feed points and the bench's new runs::
 The survivor left is mutant 13, an idle SRAM enable whose only effect is
 on read data that the interface specification calls undefined
 (``runs/mutants_s5.rst``).
+
+5. Run T10: tree, global route and repair
+=========================================
+
+T10 ran the grid of sections 1 and 2 (commit 8cf0d2a, with the egress
+ports then still reaching the keep-out), the tree stage with a clock buffer
+beside each register more than 30 um from its leaf, and the new
+global-route stage: a first route of three congestion rounds, the clock
+balance on its parasitics, repair, and a second route of ten rounds. The
+tree stage's database was made by the clock script before the procedures
+of the global-route stage were added to it; those are not called at the
+tree stage. Its figures are listed in the table below (SS setup, FF hold,
+ps).
+
+=======================================  ===========  ===========  ===========
+Figure                                   Tree         First route  Second route
+=======================================  ===========  ===========  ===========
+Setup WNS                                -36.4        -357.8       -370.7
+Setup TNS                                -623         -129,228     -106,060
+Hold at FF                               -14.3        -42.0        -18.5
+Registers' mean arrival at SS            819.3        929.3        1,010.2
+Skew at SS (all top registers)           123.2        136.2        176.8
+Overflowed edges                         \-           1,387        1,509
+Cells                                    46,158       46,158       49,744
+=======================================  ===========  ===========  ===========
+
+The clock balance put 446 delay cells in front of early leaves (target
+972.0 ps, the 90th percentile of 208 leaves; 19 leaves later) and 44 on
+the partition feeds, for a pin arrival of 729.8 ps against the registers'
+predicted mean of 975.0 ps less the partitions' own 305.2 ps and the 60 ps
+lead. Repair then added 3,272 hold buffers on placement estimates. The
+skew did not hold: the repair and the second route moved the leaves again,
+and the reset copies' buffers stand at about 1,077 ps.
+
+The stage met three faults of the tools, each worked round in the script
+with its reason: insert_buffer crashed in the detailed placer's
+legalization once the global route stood (the delay cells are made in the
+database, supply pins included); closing the router's incremental mode
+after those cells ran more than 15 minutes without an end (trial T10b; the
+design is routed again from the start instead); and repair_design on the
+global routes' parasitics stopped with EST-0104 (inconsistent parasitics
+state) after cells without routes were added (repair reads placement
+estimates).
+
+The worst paths on the second route are the egress and watermark ports::
+
+    -370.72  u_crossbar.g_port[7].u_arbiter.out_data[14]_reg -> desc_data[210]
+             INVx1 24.7 fF 400 ps slew; spine repeater 52.0 fF; port buffer 417 ps
+    -309.92  wm_epoch[505] -> u_watermark.reader_epoch[505]_reg
+    -280.95  u_crossbar.g_port[7].u_arbiter.out_data[11]_reg -> desc_data[207]
+
+Each reader's descriptor and watermark ports stood together, spread from
+x 10 to 546 um, so the far readers' watermark wires ran up to 300 um west
+along the spine to the watermark tree (x 40 to 203 um), and the far
+descriptor outputs up to 160 um east of the crossbar; the estimates that
+repair read did not show the routed detours. The overflow left lies in the
+column channels and the sliver below the keep-out (x 525 to 568 um, 715
+cells; x 357 to 385 um, 217; x 175 to 200 um, 134), where wires that fill a
+channel jog into cells over the partitions without horizontal capacity.
+
+No detailed route was started, since the global route kept 1,509
+overflowed edges and -370.7 ps. The fixes that followed: the watermark
+ports now stand in the west of the egress span below the watermark tree and
+the descriptor ports east of them below the crossbar, and the egress span
+ends 10 um west of the keep-out. Trial T11 judges them at global route.
+Repair on the global routes' parasitics, in the order that the partition
+uses (repair_design right after a route, then legalization in the
+incremental mode), is the next change at this stage; the routed ECO stage
+(``flow/mcw_top/eco.tcl``) is written and has not yet run.

@@ -201,3 +201,169 @@ proc delay_register_tree {clock trunk_net trunk_x trunk_y roots delay_cell targe
   puts [format "clock: %d delay cells before the register tree, mean %.1f ps for a target of %.1f ps" \
     $added [mean_clock_arrival $clock slow] $target]
 }
+
+# ----------------------------------------------------------------------------
+# Balance on the global routes
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates, and its routes rose unevenly:
+# leaf nets, which the global router takes as signals on M2 and M3, and the
+# spine's detours put the top's registers 94 to 168 ps behind the partitions'
+# (run T9c). These procedures read the arrivals on the global routes'
+# parasitics and add delay cells where a branch is early. They only add
+# delay, so the latest branch sets each target.
+
+# Cells that each stage adds are named after it.
+set ::clock_delay_chains 0
+set ::clock_stage        cts
+
+# Chains a number of delay cells in front of the given input pins, which
+# stay on one net, beside the cell of the first of them. The cells are made
+# in the database, supply pins too: insert_buffer crashed in the detailed
+# placer's legalization (pointOffMacro) once the global route stood, and a
+# cell without supply nets stopped the incremental router (trial T10a).
+proc insert_delay_chain {iterms count delay_cell name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_cell]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set new_net [odb::dbNet_create $block ${name}_net_$index]
+    $new_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set iterms [list [$buffer findITerm A]]
+  }
+}
+
+# Register clock arrivals at the slow corner in ps, grouped by the cell that
+# drives their clock pins: {driver {pin ps ...}}
+proc leaf_arrivals {clock} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    dict lappend leaves [$driver getName] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $leaves
+}
+
+# Delay cells in front of each leaf whose registers' mean arrival lies more
+# than the tolerance before the target. The target is a high percentile of
+# the leaves' means, so that a few late leaves don't set it; those are
+# listed.
+proc balance_leaves {clock delay_cell cell_delay tolerance percentile} {
+  set block [ord::get_db_block]
+  set means {}
+  set ::leaf_delays {}
+  set ::leaf_times [leaf_arrivals $clock]
+  dict for {driver times} $::leaf_times {
+    dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+  set added 0
+  set late {}
+  dict for {driver mean} $means {
+    if {$mean > $target + $tolerance} {
+      lappend late [format "%s %.1f" $driver $mean]
+      continue
+    }
+    set count [expr {int(round(($target - $mean) / $cell_delay))}]
+    if {$target - $mean <= $tolerance || $count < 1} {
+      continue
+    }
+    set input [[$block findInst $driver] findITerm A]
+    if {$input eq "NULL"} {
+      continue
+    }
+    insert_delay_chain [list $input] $count $delay_cell clkdelay_${::clock_stage}_leaf_[incr ::clock_delay_chains]
+    dict set ::leaf_delays $driver $count
+    incr added $count
+  }
+  puts [format "clock: %d leaves, target %.1f ps (the %.0fth percentile), %d delay cells, %d leaves later than the target" \
+    [dict size $means] $target $percentile $added [llength $late]]
+  foreach entry $late {
+    puts "clock: late leaf $entry ps"
+  }
+  return $target
+}
+
+# The registers' mean arrival in ps that the delay cells of balance_leaves
+# give, each cell counted at the given delay, before the wires are routed
+proc predicted_register_mean {leaves delays cell_delay} {
+  set sum 0.0
+  set count 0
+  dict for {driver times} $leaves {
+    set extra [expr {[dict exists $delays $driver] ? [dict get $delays $driver] * $cell_delay : 0.0}]
+    foreach time $times {
+      set sum [expr {$sum + $time + $extra}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay cells at the head of each partition feed until every partition pin
+# lies within the tolerance of the given arrival
+proc delay_partition_feeds {clock_port target delay_cell cell_delay tolerance} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [find_instances mcw_part * 8] {
+    set name [$inst getName]
+    set arrival [partition_pin_arrival $name $clock_port]
+    set count [expr {int(round(($target - $arrival) / $cell_delay))}]
+    if {$target - $arrival <= $tolerance || $count < 1} {
+      continue
+    }
+    set head [$block findInst clkbuf_${name}_0]
+    insert_delay_chain [list [$head findITerm A]] $count $delay_cell clkdelay_${::clock_stage}_feed_[incr ::clock_delay_chains]
+    incr added $count
+  }
+  puts "clock: $added delay cells on the partition feeds for a pin arrival of [format %.1f $target] ps"
+}
+
+# Each register that stands far from its leaf cell gets a clock buffer of
+# its own beside it. The reset copies stand beside the partitions' reset
+# pins, away from every other register, and their clock pins read 175 ps
+# of slew at TT on the leaf's long wire (run TS1).
+proc buffer_far_registers {clock distance buffer_cell} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set added 0
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $distance]} {
+      continue
+    }
+    set name clkbuf_${::clock_stage}_local_[incr ::clock_delay_chains]
+    insert_delay_chain [list $iterm] 1 $buffer_cell $name
+    set buffer [[ord::get_db_block] findInst ${name}_0]
+    $buffer setLocation $x [expr {$y + [[[$iterm getInst] getMaster] getHeight]}]
+    incr added
+  }
+  puts "clock: $added registers more than $distance um from their leaf got a clock buffer"
+}

@@ -14,14 +14,6 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The top's registers lead the partitions' registers by this much. In run
-# T5 the worst paths into the partitions (ingress of the south row, the
-# register bus) missed by up to 113 ps, and the worst out of them (the far
-# partition's descriptor into its skid buffer) kept 10 ps; a lead of half
-# the difference leaves both sides the same slack. Hold into the
-# partitions kept 38 ps or more at FF, where the lead counts about 0.6.
-set register_tree_lead 60.0
-
 set partition_clocks [detach_partition_clocks core_clk]
 
 # Long clock wires are repaired once the trunk and the feeds stand, so that
@@ -64,6 +56,7 @@ settle_new_cells
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
+buffer_far_registers core_clk $clock_local_distance $clock_local_buffer
 
 # ----------------------------------------------------------------------------
 # Post-tree constraints

@@ -6,7 +6,7 @@ source flow/mcw_top/setup.tcl
 source flow/mcw_part/clock.tcl
 
 set ::clock_tree_built 1
-read_top_stage $build/5_2_route.odb
+read_top_stage $build/5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -243,19 +243,30 @@ foreach port [find_ports {ing_* rdreq_* rdata_*}] {
   place_port $port $edge $layer [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-# Egress ports below columns 0 to 2, port by port, on M7 over the south row.
-# They take free tracks outside the south row's corridors (pdn.tcl), which
-# are left to the partitions' own wires, spread evenly over the tracks left.
+# Egress ports below columns 0 to 2 on M7 over the south row. They take
+# free tracks outside the south row's corridors (pdn.tcl), which are left
+# to the partitions' own wires, spread evenly over the tracks left. The
+# watermark ports come first, below the watermark tree in the west of the
+# spine, and the descriptor ports east of them, below the crossbar. With
+# each reader's ports together, the far readers' watermark wires ran 300 um
+# along the spine and missed setup by 310 ps on the global routes, and the
+# far descriptor outputs by 371 ps (run T10).
 set egress {}
 for {set port 0} {$port < 32} {incr port} {
-  lappend egress "desc_valid\[$port\]" {*}[bus_bits desc_data [expr {28 * $port}] [expr {28 * $port + 27}]]
   lappend egress "wm_valid\[$port\]" {*}[bus_bits wm_epoch [expr {16 * $port}] [expr {16 * $port + 15}]]
+}
+for {set port 0} {$port < 32} {incr port} {
+  lappend egress "desc_valid\[$port\]" {*}[bus_bits desc_data [expr {28 * $port}] [expr {28 * $port + 27}]]
 }
 set m7_layer  [$tech findLayer M7]
 set m7_coords [[$block findTrackGrid $m7_layer] getGridX]
 set m7_pitch  [expr {[lindex $m7_coords 1] - [lindex $m7_coords 0]}]
 set egress_west [dbu [expr {[lindex $column_x 0] + 1.0}]]
-set egress_east [dbu [expr {[lindex $column_x 2] + $part_width - 1.0}]]
+# The ports stop 10 um west of the keep-out. Each has a repeater straight
+# above it in the spine's first row, and those under the keep-out stood in
+# the sliver below it, which carries the east partitions' spine signals;
+# the global route overflowed there by 883 edges (trial T10a).
+set egress_east [dbu [expr {min([lindex $column_x 2] + $part_width - 1.0, $keepout_x0 - 10.0)}]]
 set strap_spans(south,M7) [edge_strap_spans south $m7_layer]
 set free_tracks {}
 for {set index 0} {$index < [llength $m7_coords]} {incr index 2} {

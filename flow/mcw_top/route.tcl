@@ -18,13 +18,12 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 
 # Global routing saw M8 without capacity (grt.tcl); signals stay on M2 to
-# M7, as set above. The global route leaves overflow on this pass, so the
-# search and repair rounds are bounded, and what remains is judged by the
-# sign-off run. On T9c's global route the first round took 36 minutes on
-# 8 threads and left 32,276 violations, mostly on M2; twenty rounds would
-# not end within a working session, so this pass takes four.
+# M7, as set above. On T9c's global route, which kept 1,709 overflowed
+# edges, the first round took 36 minutes on 8 threads and left 32,276
+# violations, and five rounds left 875; from a route without overflow the
+# rounds run on until the count is zero or the bound is reached.
 detailed_route \
-  -droute_end_iter      4 \
+  -droute_end_iter      $route_rounds \
   -output_drc           $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

@@ -55,12 +55,19 @@ set bump_pad           16.0
 # Routing
 # ----------------------------------------------------------------------------
 
-# M8 and M9 carry only power.
+# M8 and M9 carry only power. The tree's trunk, feeds and branches take M5
+# to M7, and the estimates use M5's resistance. The global router routes
+# leaf nets as signals, whatever this range says.
 set min_routing_layer  M2
 set max_routing_layer  M7
-set min_clock_layer    M4
+set min_clock_layer    M5
 set supply_pin_layer   M9
 set pin_length         0.4
+
+# Congestion rounds of the global route, and search and repair rounds of
+# the detailed route (counted from zero)
+set global_route_rounds 10
+set route_rounds        16
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -88,6 +95,31 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 25
+
+# The top's registers lead the partitions' registers by this much. In run
+# T5 the worst paths into the partitions (ingress of the south row, the
+# register bus) missed by up to 113 ps, and the worst out of them (the far
+# partition's descriptor into its skid buffer) kept 10 ps; a lead of half
+# the difference leaves both sides the same slack. Hold into the
+# partitions kept 38 ps or more at FF, where the lead counts about 0.6.
+set register_tree_lead     60.0
+
+# A register farther than this from its leaf cell gets a clock buffer of its
+# own, which keeps the clock slew within 60 ps at TT.
+set clock_local_distance   30.0
+set clock_local_buffer     BUFx4_ASAP7_75t_L
+
+# Balance on the global routes: leaves within this tolerance of the target,
+# a high percentile of the leaves' mean arrivals, and delay cells of about
+# 20 ps at SS
+set leaf_tolerance         10.0
+set leaf_percentile        90.0
+set delay_cell_ps          20.0
+
+# The core clock's period, and the delay cell that the routed stage puts on
+# the clock pin of an early port register
+set clock_period_ps        943
+set port_delay_cell        HB1xp67_ASAP7_75t_R
 
 # Hold margin for the difference between the flow's and sign-off's timing
 set hold_margin        10

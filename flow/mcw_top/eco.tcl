@@ -1,0 +1,192 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : top repair on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/mcw_top/setup.tcl
+source flow/mcw_part/clock.tcl
+source flow/mcw_top/clock.tcl
+
+# The parasitics of the routed wires are extracted in a session of their
+# own (extract.tcl), since extraction drops the router's patches from the
+# database in memory. They are read before the SDC, as sign-off reads
+# them, so that the port budgets count from the same mean clock arrival.
+set ::clock_tree_built 1
+set ::clock_stage      eco
+read_kit_lefs
+read_kit_libs
+read_partition_views
+read_db $build/5_2_route.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+read_top_constraints
+set_propagated_clock [all_clocks]
+set_top_parasitics
+set_kit_dont_use
+
+# The global router sees the layers as in grt.tcl, M8 without capacity, so
+# that M7 stays open over the partitions.
+set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
+set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+report_figures eco_before $build/eco_before.figures
+append_clock_figures core_clk $build/eco_before.figures
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/eco_before_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 \
+  -format full_clock_expanded > $build/reports/eco_before_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
+
+# Each net's pins and each cell's master and place before the edits, so
+# that only the nets that change lose their wires
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set cells_before [cell_states]
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names "PIN/[$bterm getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of the
+# registers' mean clock arrival. A port register that the routed tree clocks
+# too early gets a delay cell on its own clock pin, as in the partition.
+set skew_limit  [expr {0.05 * $clock_period_ps}]
+set skew_target [expr {0.8 * $skew_limit}]
+
+set port_registers {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![catch {get_cells -of_objects $pin} cell]} {
+    lappend port_registers [get_full_name $cell]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+set mean [sta::time_sta_ui [dict get $means slow]]
+set delayed 0
+set late 0
+dict for {pin corners} $arrivals {
+  set name [get_full_name $pin]
+  if {[file dirname $name] ni $port_registers} {
+    continue
+  }
+  set arrival [sta::time_sta_ui [dict get $corners slow]]
+  if {$arrival - $mean > $skew_limit} {
+    incr late
+  }
+  if {$mean - $arrival <= $skew_target} {
+    continue
+  }
+  insert_delay_chain [list [sta::sta_to_db_pin $pin]] 1 $port_delay_cell clkdelay_eco_port_[incr delayed]
+}
+puts [format "eco: %d port registers delayed, %d later than the mean by more than %.1f ps" $delayed $late $skew_limit]
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree stage repaired on placement estimates. The routed wires detour
+# along the channels (run T9c: one BUFx16f drove a 285 um leg along the
+# south channel at 1.41 ns of slew), so slew and capacitance are repaired
+# first, then setup, hold and setup again, as in the tree stage.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# ----------------------------------------------------------------------------
+# Legalization and routing
+# ----------------------------------------------------------------------------
+
+# New cells over a partition move off it; cells that the edits left alone
+# stay where they are, and only new and resized cells are legalized.
+settle_new_cells
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells changed or moved, are routed again.
+set cells_after [cell_states]
+set pins_after  [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [dict get $cells_after $inst_name]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Signals stay on M2 to M7, as in route.tcl.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route \
+  -droute_end_iter      $route_rounds \
+  -output_drc           $build/reports/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+global_connect
+write_db $build/5_3_eco.odb
