@@ -131,8 +131,9 @@ on read data that the interface specification calls undefined
 5. Run T10: tree, global route and repair
 =========================================
 
-T10 ran the grid of sections 1 and 2 (commit 8cf0d2a, with the egress
-ports then still reaching the keep-out), the tree stage with a clock buffer
+T10 ran the flow of commit fc49221 except the order of the egress ports,
+which stood each reader's together and ended 10 um west of the keep-out:
+the grid of sections 1 and 2, the tree stage with a clock buffer
 beside each register more than 30 um from its leaf, and the new
 global-route stage: a first route of three congestion rounds, the clock
 balance on its parasitics, repair, and a second route of ten rounds. The
