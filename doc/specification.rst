@@ -378,7 +378,8 @@ checks the split.
 The static drop is at most 3% per rail at 1.25 times the virus power, top
 and partition together. Static drop scales with current, so sign-off at the
 virus power itself is held to 3% / 1.25 = 2.4%. That figure is shared as
-0.4% inside the partition, fed at its M6 supply pins, and 2.0% from the
+0.4% inside the partition, fed where the top's M7 straps land on its M6
+supply pins, and 2.0% from the
 bumps to the partition pins and the top's own cells. The top takes the
 larger share because the current of all eight partitions crosses its M7 to
 M9 grid. The shares use the whole 2.4%, so the factor 1.25 on power is the
@@ -516,12 +517,16 @@ M9        vertical    one VDD and one VSS strap under every bump column, within 
                       16 um pad width, crossing the keep-out
 M8        horizontal  straps between the M9 pairs, stopped at the keep-out
 M7        vertical    straps landing on the partitions' M6 supply pins, shared with
-                      the signal corridors
+                      the signal corridors, and left out over the south row where
+                      more than six partition pins lie within 0.6 um
 M1 to M6  as routed   straps and rails in the top's own cell areas only
 ========  ==========  ==============================================================
 
 Each bump is given to sign-off as feed points on its own net's M9 strap
-under its pad. The partition's grid runs rails on M1 and M2 and straps up to
+under its pad. The top's straps stop 0.54 um from a partition, half a row
+inside the rows' own 1.08 um halo, so that they cross the rails of the rows
+next to it. The partition's own IR run is fed at the M7 landings of its
+position with the fewest of them, which the top's grid script writes. The partition's grid runs rails on M1 and M2 and straps up to
 M6, with extra straps over the control column's regfiles. Hot spots are
 expected beside the keep-out, over those regfiles and over the cell banks.
 They are cleared with local straps and vias and by spreading clustered clock
@@ -570,7 +575,7 @@ No.  Risk                                                       Handling
      the epoch wraps, and descriptors leave the in-flight       buffer, output register and reader window
      minimum only when a reader can hold them.
 5    Drop along the partition's M6 straps between M7 landings   partition IR run fed only at the sparsest M7
-     is counted at neither level.                               landing pattern, open until the grids exist
+     is counted at neither level.                               landings, 0.246% in run PS5
 ===  =========================================================  ==================================================
 
 The models are ``model/murphi/mcw_msg.m`` for the messages and
