@@ -61,6 +61,7 @@ P5     mcw_part  final       +19.0    0.0       +1.6      0         0    3476   
 PS5    mcw_part  sign-off    +12.1    0.0       5.4       0         0    3348    top_route_t10.rst
 T10    mcw_top   clock tree  -36.4    -622.7    -14.3     \-        \-   6680    top_route_t10.rst
 T10    mcw_top   global rt.  -370.7   -106060   -18.5     1509      \-   6941    top_route_t10.rst
+T11    mcw_top   global rt.  -149.6   -27369    -40.1     738       \-   6514    top_route_t10.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -197,3 +197,50 @@ Repair on the global routes' parasitics, in the order that the partition
 uses (repair_design right after a route, then legalization in the
 incremental mode), is the next change at this stage; the routed ECO stage
 (``flow/mcw_top/eco.tcl``) is written and has not yet run.
+
+6. Trial T11: egress ports split
+================================
+
+T11 ran the flow of commit fc49221 from the floorplan to the end of the
+global-route stage (8 threads, scratch build folder), with the watermark
+ports in the west of the egress span below the watermark tree and the
+descriptor ports east of them below the crossbar. Its figures against
+T10's are listed in the table below (SS setup, FF hold, ps).
+
+=======================================  ===========  ===========
+Figure at the end of the stage           T10          T11
+=======================================  ===========  ===========
+Setup WNS at SS                          -370.7       -149.6
+Setup TNS at SS                          -106,060     -27,369
+Hold at FF                               -18.5        -40.1
+Overflowed edges (ten rounds)            1,509        738
+Registers' mean arrival at SS            1,010.2      892.5
+Skew at SS (all top registers)           176.8        108.0
+Hold buffers added                       3,272        1,374
+Cells                                    49,744       45,779
+Routing demand                           25.5%        22.1%
+=======================================  ===========  ===========
+
+Before repair, on the first route, T11 read -135.7 ps (T10: -357.8 ps).
+The egress and watermark ports no longer lead the list. The worst paths
+are now the north row's read data down to the south edge, the register bus
+to the far partition and the partitions' register read data::
+
+    -149.62  u_part1 -> rdata_data[403]
+    -136.16  u_reg_core.command_addr[0]_reg -> u_part7
+    -133.70  u_reg_core.rbus_req[7]_reg -> u_part7
+    -128.71  u_part4 -> u_reg_core.partition_rdata[25]_reg
+
+Hold at FF is led by the partitions' outputs into the crossbar's skid
+buffers and by the arbiters' own registers (-40.1 ps), repaired on
+placement estimates and read on the routes. The overflow left is 473
+edges on M6 in the spine and the rest spread over M2 to M7; the first
+route of three rounds had again shown whole-height cells of capacity 4 on
+M7 over the south row (x 46.7, 126.0, 144.2, 290.1 and 320.3 um), where
+the strap has been left out and no other shape was found in the database,
+and the ten rounds of the second route cleared them, as in T10.
+
+T11 is the committed flow up to the global route. The next run adds
+repair on the global routes' parasitics in the partition's order, and then
+the detailed route and the routed ECO stage. Its database is in the build
+cache only.
