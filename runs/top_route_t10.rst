@@ -240,6 +240,13 @@ M7 over the south row (x 46.7, 126.0, 144.2, 290.1 and 320.3 um), where
 the strap has been left out and no other shape was found in the database,
 and the ten rounds of the second route cleared them, as in T10.
 
+Port skew on T11's global routes, read after the stage from its database
+with the registers that the ports' inputs fan out to and the outputs fan
+in from (1,474 of them), is +33.7 ps at SS and +31.9 ps at FF at its
+worst (u_crossbar.g_port[10].u_arbiter.out_data[27]_reg), within the
+specification's 37.7 ps on the global routes; TS1 read 99.2 ps at SS on
+T9c's routed wires.
+
 T11 is the committed flow up to the global route. The next run adds
 repair on the global routes' parasitics in the partition's order, and then
 the detailed route and the routed ECO stage. Its database is in the build
