@@ -367,3 +367,38 @@ proc buffer_far_registers {clock distance buffer_cell} {
   }
   puts "clock: $added registers more than $distance um from their leaf got a clock buffer"
 }
+
+# ----------------------------------------------------------------------------
+# Port skew
+# ----------------------------------------------------------------------------
+
+# The worst distance of a port register's clock arrival from the registers'
+# mean at each corner, in ps, as a stage figure. Port registers are those
+# that the data inputs fan out to and the outputs fan in from.
+proc append_port_skew_figures {clock file} {
+  set registers {}
+  foreach pin [concat [get_fanout -from [get_ports {ing_* rdreq_* wm_*}] -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![catch {get_cells -of_objects $pin} cell]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  lassign [::clock_arrival::measure $clock] name arrivals means
+  set handle [open $file a]
+  dict for {corner mean} $means {
+    set worst 0.0
+    set count 0
+    dict for {pin corners} $arrivals {
+      if {![dict exists $registers [file dirname [get_full_name $pin]]]} {
+        continue
+      }
+      incr count
+      set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    puts $handle [format "%-12s %.1f (%d registers)" port_skew_$corner $worst $count]
+  }
+  close $handle
+}

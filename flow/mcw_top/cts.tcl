@@ -110,6 +110,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 global_connect
 report_figures cts $build/cts.figures
 append_clock_figures core_clk $build/cts.figures
+append_port_skew_figures core_clk $build/cts.figures
 append_clock_figures mgmt_clk $build/cts.figures
 
 write_db $build/4_cts.odb

@@ -35,6 +35,7 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 report_figures eco_before $build/eco_before.figures
 append_clock_figures core_clk $build/eco_before.figures
+append_port_skew_figures core_clk $build/eco_before.figures
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/eco_before_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 \

@@ -127,6 +127,7 @@ report_checks -path_delay min -corner slow -group_path_count 5 > $build/reports/
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.rpt
 report_figures grt $build/grt.figures
 append_clock_figures core_clk $build/grt.figures
+append_port_skew_figures core_clk $build/grt.figures
 append_clock_figures mgmt_clk $build/grt.figures
 
 write_db $build/5_1_grt.odb
