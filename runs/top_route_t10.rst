@@ -108,8 +108,8 @@ RSZ-0064); its buffers and the setup repair after them added 2.2% of cell
 area. P5 breaks the outline's utilization of 53% within one point, so it
 was not taken. With S4 at 53.82%, the outline leaves about 0.2 points for
 hold buffers, and the partition's own hold margin stays at S4's figure.
-The flat timing of T10 reads the partition's own paths inside the
-hierarchy instead (section 6).
+Flat timing reads the partition's own paths inside the hierarchy instead
+(section 7).
 
 4. Partition sign-off PS5
 =========================
@@ -251,3 +251,20 @@ T11 is the committed flow up to the global route. The next run adds
 repair on the global routes' parasitics in the partition's order, and then
 the detailed route and the routed ECO stage. Its database is in the build
 cache only.
+
+7. Hold inside the partitions in flat timing
+============================================
+
+Flat timing now reports the worst hold path from and to the registers of
+one partition. On T9c's top netlist and SPEF with the signed-off
+partition (PS5, final netlist MD5 cc169787...), in func at FF, it read::
+
+    inner_hold_slack_ps          7.8
+    inner_hold_endpoint          u_part6/u_free_list_b0.stage[7][4]_reg/SI
+
+against +5.4 ps for the partition alone, so the partition's own paths keep
+their hold inside the hierarchy on that top's clock. With trial P5's
+partition it read +12.1 ps. The same session read -134.1 ps of hold and
+-164.6 ps of setup at the top's own paths, which are T9c's. It has not
+run on a top of the new flow, and the new figure has not yet been seen to
+fail on a bad input.
