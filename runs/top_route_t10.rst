@@ -268,3 +268,24 @@ partition it read +12.1 ps. The same session read -134.1 ps of hold and
 -164.6 ps of setup at the top's own paths, which are T9c's. It has not
 run on a top of the new flow, and the new figure has not yet been seen to
 fail on a bad input.
+
+8. Trial T12: repair on the global routes' parasitics
+=====================================================
+
+T12 ran T11's global-route stage from T11's tree database with repair on
+the global routes' parasitics added after the second route, in the order
+that the partition uses: repair_design, then legalization with the router
+in its incremental mode, then repair_timing and a second legalization. The
+second route repeated T11's exactly (-149.6 ps, 738 edges). On its
+parasitics repair_design ran 40 minutes::
+
+    [INFO RSZ-0034] Found 1024 slew violations.
+    [INFO RSZ-0038] Inserted 1258 buffers in 1021 nets.
+
+Legalization then moved the new cells within 0% of the wire length, but
+closing the incremental mode had not ended after 30 minutes, as in trial
+T10b, and the trial was stopped. The router's incremental mode, closed on
+this design after a thousand new cells, takes up its congestion rounds
+again; the next trial routes the repaired design again from the start, as
+the stage does after the clock balance, and then repairs timing on those
+routes.
