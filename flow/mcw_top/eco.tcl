@@ -175,7 +175,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+# Closing the incremental mode takes up the router's congestion rounds
+# again, 50 unless told, over the whole design; with the overflow that the
+# top's routes keep, that ran more than 30 minutes (trials T10b and T12).
+# Three rounds serve the changed nets; what overflow is left goes to the
+# stage's congestion report.
+global_route -end_incremental -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Signals stay on M2 to M7, as in route.tcl.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -123,6 +123,18 @@ tapcell \
 
 source flow/mcw_top/pdn.tcl
 
+# M6 over each partition, left out of the abstract that the flow reads
+set m6_layer [$tech findLayer M6]
+foreach inst $partitions {
+  lassign [$inst getLocation] origin_x origin_y
+  foreach rect $::partition_m6_obstructions {
+    lassign $rect x0 y0 x1 y1
+    odb::dbObstruction_create $block $m6_layer [expr {$origin_x + [dbu $x0]}] [expr {$origin_y + [dbu $y0]}] \
+      [expr {$origin_x + [dbu $x1]}] [expr {$origin_y + [dbu $y1]}]
+  }
+}
+puts "floorplan: [expr {[llength $partitions] * [llength $::partition_m6_obstructions]}] M6 blockages over the partitions"
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -111,6 +111,28 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 global_route -congestion_iterations $global_route_rounds -allow_congestion \
+  -congestion_report_file $build/reports/grt_congestion_second.rpt -verbose
+estimate_parasitics -global_routing
+report_figures grt_second $build/grt_second.figures
+append_clock_figures core_clk $build/grt_second.figures
+
+# ----------------------------------------------------------------------------
+# Slew repair on the global routes' parasitics
+# ----------------------------------------------------------------------------
+
+# The placement estimates miss the routed detours: T11's second route read
+# 1,024 slew violations that repair on the estimates had not seen. Every
+# cell now has a route, so repair_design reads the routes' parasitics; the
+# new buffers are legalized and the design is routed again from the start,
+# since closing the router's incremental mode after them ran more than 30
+# minutes (trial T12). Timing repair stays on the estimates: on the routes'
+# parasitics it stopped with GRT-0228 (run T9c), and the routed ECO stage
+# repairs timing on the extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
+settle_new_cells
+detailed_placement
+
+global_route -congestion_iterations $global_route_rounds -allow_congestion \
   -congestion_report_file $build/reports/grt_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -151,9 +151,40 @@ proc partition_figure {name} {
 # Design load
 # ----------------------------------------------------------------------------
 
+# The global router halves M7 over a block whose abstract obstructs M6, the
+# layer below: over the partitions it gave M7 4 of its 8 tracks in each
+# cell, so the ports' straight wires over the south row detoured through the
+# channels and the spine (T11: 738 overflowed edges, the north row's read
+# data 149.6 ps late). The top reads the partition without its M6
+# obstruction, and the floorplan blocks M6 over each partition by a routing
+# blockage of the same rectangle, which the router leaves M7 whole beside.
+proc partition_routing_abstract {} {
+  global build
+  set handle [open $::env(PART_LEF)]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "no obstruction in $::env(PART_LEF)"
+  }
+  set head [string range $text 0 $start]
+  set tail [string range $text [expr {$start + 1}] end]
+  if {![regexp {\n    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $tail whole rects]} {
+    error "no M6 obstruction in $::env(PART_LEF)"
+  }
+  set ::partition_m6_obstructions [regexp -all -inline {[0-9.]+ [0-9.]+ [0-9.]+ [0-9.]+} $rects]
+  set tail [string map [list $whole "\n"] $tail]
+  file mkdir $build
+  set abstract $build/mcw_part_routing.lef
+  set handle [open $abstract w]
+  puts -nonewline $handle "$head$tail"
+  close $handle
+  return $abstract
+}
+
 # The partition's views are written at each corner and join the kit's.
 proc read_partition_views {} {
-  read_lef $::env(PART_LEF)
+  read_lef [partition_routing_abstract]
   read_liberty -corner slow $::env(PART_LIB_SLOW)
   read_liberty -corner fast $::env(PART_LIB_FAST)
 }
