@@ -62,6 +62,8 @@ PS5    mcw_part  sign-off    +12.1    0.0       5.4       0         0    3348   
 T10    mcw_top   clock tree  -36.4    -622.7    -14.3     \-        \-   6680    top_route_t10.rst
 T10    mcw_top   global rt.  -370.7   -106060   -18.5     1509      \-   6941    top_route_t10.rst
 T11    mcw_top   global rt.  -149.6   -27369    -40.1     738       \-   6514    top_route_t10.rst
+T13    mcw_top   route, 1st  \-       \-        \-        \-        32k  \-      top_route_t15.rst
+T15    mcw_top   global rt.  -107.3   -12973    -10.7     0         \-   6475    top_route_t15.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -1,0 +1,123 @@
+..  --------------------------------------------------------------------------
+..  top_route_t15.rst : M7 over the partitions and run T15
+..  --------------------------------------------------------------------------
+
+============================================
+Run T15: M7 over the partitions, slew repair
+============================================
+
+1. The global router's M7 over the partitions
+=============================================
+
+T11's global route kept 738 overflowed edges, and its worst setup paths
+ran through wires that left the straight M7 track over the south row. One
+of the north row's read-data wires (``u_part1`` to ``rdata_data[403]``,
+-149.6 ps) went up into the spine on M2 and M3, east to the column channel
+and back west along the south edge, where a straight M7 wire of 118 um
+would have served. The egress wires did the same: of the 987 spine
+repeater nets with a long M7 segment, 695 crossed the middle of the south
+row over a partition and 227 went down the column channels.
+
+The router's congestion reports of T11 give the reason. Over the
+partitions every M7 cell that appears in them has a capacity of 4 (1,001
+of the first route's entries), although a 0.57 um cell holds 8 tracks of
+the 0.064 um pitch, and the ports stand on every second track, 4.45 to a
+cell. The router's own resource table, read on T11's placement with
+sessions of their own (``global_route -verbose``, M7 grid straps taken out
+in memory so that only the partitions count), is listed in the table
+below.
+
+======================================================  ===========  ===========
+Partition abstract as read by the top                   M6           M7
+======================================================  ===========  ===========
+As written, M1 to M6 obstructed                         1,512,654    3,453,941
+M6 obstruction left out                                 2,680,078    5,739,284
+M6 obstruction left out, routing blockage on M6 in the  1,518,574    5,739,284
+top over each partition
+======================================================  ===========  ===========
+
+Over a block whose abstract obstructs M6, the router thus gives M7 about
+half its tracks, whatever the block holds on M7 (the partition holds
+nothing there). With
+the obstruction moved from the abstract to a routing blockage of the same
+rectangle in the top, M6 stays closed over the partitions and M7 gets its
+whole capacity. The flow now does this (commit 0b9f71f): the top reads a
+copy of the partition's abstract without its M6 obstruction
+(``mcw_part_routing.lef`` in the build folder, written by the setup
+script) and the floorplan puts a routing blockage on M6 over each
+partition. The partition's own views, GDS and sign-off are unchanged, and
+sign-off reads the partition's abstract as written. T15's floorplan stage
+wrote the same bumps, feed points and floorplan figures as T11's.
+
+2. Trial T13: detailed route of T11's global route
+===================================================
+
+T13 ran the committed detailed-route stage (16 rounds, 8 threads) on
+T11's global route, to measure the router on this design before the fixes
+above. The first round took 35 min 41 s and left 31,802 violations (T9c:
+32,276 after 36 minutes). The trial was stopped there, since T11's route
+rests on the halved M7 and its threads served T15.
+
+3. Closing the router's incremental mode
+========================================
+
+``global_route -end_incremental`` runs the congestion rounds again, 50
+unless the call gives a number, which is why closing it after about a
+thousand new cells ran for more than 30 minutes in trials T10b and T12 on
+routes that kept overflow. The routed ECO stage now closes it with three
+rounds (commit 0b9f71f).
+
+4. Run T15: floorplan to global route
+=====================================
+
+T15 ran the flow of commit 0b9f71f from the floorplan to the end of the
+global-route stage in a scratch build folder, the floorplan on 7 threads
+and the other stages on 8. Its floorplan, placement and tree stages wrote
+the same figures as T11's, since the M6 blockage changes no placement. The
+global-route stage took 19 minutes. Its figures against T11's are listed
+in the table below (SS setup, FF hold, ps).
+
+=======================================  ===========  ===========
+Figure at the end of the stage           T11          T15
+=======================================  ===========  ===========
+Overflowed edges, first route (3)        1,387        128
+Overflowed edges, second route (10)      738          0
+Overflowed edges, last route (10)        \-           0
+Setup WNS at SS                          -149.6       -107.3
+Setup TNS at SS                          -27,369      -12,973
+Hold at FF                               -40.1        -10.7
+Slew violations on the second route      1,024        70
+Registers' mean arrival at SS            892.5        873.1
+Skew at SS (all top registers)           108.0        76.6
+Port skew at SS, FF                      +33.7, +31.9 +30.7, +15.9
+Hold buffers added                       1,374        696
+Cells                                    45,779       45,131
+Routing demand                           22.1%        16.6%
+=======================================  ===========  ===========
+
+The first route's 128 overflowed edges were the feed of ``u_part3``'s
+clock across the keep-out on M6 (70 cells) and a few cells beside the
+column channel west of column 2; the ten rounds of the second route
+cleared them. Slew repair on the second route's parasitics found 70
+violations and inserted 114 buffers in 68 nets, after which the design was
+routed again from the start without overflow.
+
+The worst setup paths are the global watermark broadcast to the far
+partitions, the register bus to ``u_part7`` and the crossbar's skid
+buffers::
+
+    -107.25  u_watermark.gwm[12]_reg -> u_part7/gwm[12]
+    -105.37  u_watermark.gwm[1]_reg  -> u_part7/gwm[1]
+    -104.79  u_watermark.gwm[12]_reg -> u_part3/gwm[12]
+     -68.43  u_reg_core.rbus_req[7]_reg -> u_part7
+     -67.18  u_crossbar.g_skid[7].u_skid.head_data[25]_reg -> g_skid[6]...
+
+The watermark broadcast crosses about 600 um through nine repeaters
+(750 ps of wire and buffers), and its launching registers hang on a leaf
+that the clock balance delayed by two cells to the 90th percentile of the
+leaves (939.8 ps against the registers' mean of 873.1 ps). The north
+row's read data, T11's worst path, no longer appears among the violators.
+
+With no overflow left, the detailed route of T15 was started on its
+global route (8 threads), followed by extraction, the routed ECO stage and
+the final stage.
