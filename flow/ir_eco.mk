@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# ir_eco.mk : partition IR ECO on the closed database
+# ----------------------------------------------------------------------------
+
+IR_ECO         := $(BUILD)/mcw_part_ir_eco
+IR_ECO_START   := $(BUILD)/mcw_part/6_final.odb
+IR_ECO_THREADS ?= 6
+
+.PHONY: mcw_part-ir-eco ir-map-part-ir-eco
+mcw_part-ir-eco: $(IR_ECO)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Straps and reroute
+# ----------------------------------------------------------------------------
+
+# The closed database is read and never remade here: a stale key of the
+# partition flow must not rebuild what the ECO starts from. Two malloc arenas
+# keep the detailed router under 12 GB, since with one arena a thread it
+# reached 12.3 GB at 6 threads.
+$(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
+	@test -s $(IR_ECO_START) || { echo "ir_eco: $(IR_ECO_START) is missing, run make mcw_part-final first"; exit 1; }
+	@mkdir -p $(IR_ECO)
+	$(PART_ENV) THREADS=$(IR_ECO_THREADS) ECO_BUILD=$(IR_ECO) MALLOC_ARENA_MAX=2 $(OPENROAD) -exit -no_init -threads $(IR_ECO_THREADS) \
+	  -log $(IR_ECO)/ir_eco.log flow/mcw_part/ir_eco.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Streamed as the partition's GDS is, with the technology file's LEF paths
+# counted from this folder.
+$(IR_ECO)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(IR_ECO)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PART_LEFS) --reference-dir $(IR_ECO)
+
+$(IR_ECO)/6_final.gds: $(IR_ECO)/6_final.def $(IR_ECO)/klayout.lyt
+	cd $(IR_ECO) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mcw_part -rd in_def=6_final.def \
+	  -rd in_files="$(abspath $(PART_GDS))" -rd seal_file="" -rd out_file=6_final.tmp.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
+	mv $(IR_ECO)/6_final.tmp.gds $@
+
+# ----------------------------------------------------------------------------
+# Maps after the ECO
+# ----------------------------------------------------------------------------
+
+# Same maps as ir-map-part, from the ECO's sign-off run. Give IR_SCALE_PCT
+# the value used for the closed database's maps.
+ir-map-part-ir-eco: IR_LEVEL = mcw_part_ir_eco
+
+ir-map-part-ir-eco:
+	$(IR_MAP) --vdd $(IR_MAP_INPUT)/VDD.voltage.csv --vss $(IR_MAP_INPUT)/VSS.voltage.csv \
+	  --level $(IR_LEVEL) --output $(IR_MAP_OUTPUT) $(IR_MAP_ARGS)
