@@ -121,3 +121,37 @@ row's read data, T11's worst path, no longer appears among the violators.
 With no overflow left, the detailed route of T15 was started on its
 global route (8 threads), followed by extraction, the routed ECO stage and
 the final stage.
+
+5. Trial T16: leaves held back by their launched paths
+======================================================
+
+The clock balance delays each early leaf to the 90th percentile of the
+leaves' mean arrivals. T16 ran T15's global-route stage from T15's tree
+database (2 threads, scratch folder) with a leaf delayed no further than
+the setup slack of the paths that its registers launch allows, less a
+margin of 20 ps, read on the first route's parasitics. Its figures against
+T15's are listed in the table below (SS setup, FF hold, ps).
+
+=======================================  ===========  ===========
+Figure at the end of the stage           T15          T16
+=======================================  ===========  ===========
+Leaf delay cells (leaves held back)      229 (0)      128 (82)
+Overflowed edges (last route)            0            0
+Setup WNS at SS                          -107.3       -82.6
+Setup TNS at SS                          -12,973      -8,651
+Hold at FF                               -10.7        -14.5
+Skew at SS (all top registers)           76.6         103.3
+Port skew at SS, FF                      +30.7, +15.9 +31.4, -20.7
+Hold buffers added                       696          1,550
+Cells                                    45,131       45,867
+=======================================  ===========  ===========
+
+The watermark broadcast left the list of violators. The worst paths are
+now inside the crossbar, from one skid buffer's head through the arbiters
+to another skid buffer's head: ``g_skid[0]`` launches at 979.7 ps and
+``g_skid[4]`` captures at 774.7 ps, 205 ps earlier, since the capturing
+leaf was held back for its own launched paths. A leaf's captured paths
+must count as well, and the rule was changed so that a leaf whose launched
+paths would keep less than the margin gets the delay that leaves its
+launched and captured paths equal slack (trial T17). T16's hold buffers
+doubled, so the rule costs area where it moves many leaves.

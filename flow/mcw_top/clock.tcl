@@ -251,6 +251,7 @@ proc leaf_arrivals {clock} {
   set block [ord::get_db_block]
   lassign [::clock_arrival::measure $clock] name pins means
   set leaves {}
+  set ::leaf_registers {}
   dict for {pin corners} $pins {
     if {![dict exists $corners slow]} {
       continue
@@ -261,15 +262,37 @@ proc leaf_arrivals {clock} {
     }
     set driver [net_driver [$iterm getNet]]
     dict lappend leaves [$driver getName] [sta::time_sta_ui [dict get $corners slow]]
+    dict lappend ::leaf_registers [$driver getName] [[$iterm getInst] getName]
   }
   return $leaves
+}
+
+# The worst setup slack in ps of the paths that a leaf's registers launch
+# (output) or capture (input)
+proc leaf_slack {driver direction} {
+  set worst 1e9
+  foreach name [lsort -unique [dict get $::leaf_registers $driver]] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == $direction"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # Delay cells in front of each leaf whose registers' mean arrival lies more
 # than the tolerance before the target. The target is a high percentile of
 # the leaves' means, so that a few late leaves don't set it; those are
-# listed.
-proc balance_leaves {clock delay_cell cell_delay tolerance percentile} {
+# listed. With a launch margin, a leaf whose launched paths would keep less
+# than the margin gets the delay that leaves its launched and captured paths
+# equal slack, within the delay to the target. On T15's routes the watermark
+# broadcast's registers, delayed by two cells to the target, missed setup at
+# the far partitions by 107 ps; limited by the launched paths alone (trial
+# T16), leaves of the crossbar's skid buffers captured 205 ps before others
+# launched.
+proc balance_leaves {clock delay_cell cell_delay tolerance percentile {launch_margin ""}} {
   set block [ord::get_db_block]
   set means {}
   set ::leaf_delays {}
@@ -280,6 +303,7 @@ proc balance_leaves {clock delay_cell cell_delay tolerance percentile} {
   set sorted [lsort -real [dict values $means]]
   set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
   set added 0
+  set held 0
   set late {}
   dict for {driver mean} $means {
     if {$mean > $target + $tolerance} {
@@ -290,6 +314,18 @@ proc balance_leaves {clock delay_cell cell_delay tolerance percentile} {
     if {$target - $mean <= $tolerance || $count < 1} {
       continue
     }
+    if {$launch_margin ne ""} {
+      set launch [leaf_slack $driver output]
+      if {$launch - $count * $cell_delay < $launch_margin} {
+        set capture [leaf_slack $driver input]
+        set balanced [expr {int(round(($launch - $capture) / (2.0 * $cell_delay)))}]
+        set count [expr {max(0, min($count, $balanced))}]
+        incr held
+      }
+      if {$count < 1} {
+        continue
+      }
+    }
     set input [[$block findInst $driver] findITerm A]
     if {$input eq "NULL"} {
       continue
@@ -298,8 +334,8 @@ proc balance_leaves {clock delay_cell cell_delay tolerance percentile} {
     dict set ::leaf_delays $driver $count
     incr added $count
   }
-  puts [format "clock: %d leaves, target %.1f ps (the %.0fth percentile), %d delay cells, %d leaves later than the target" \
-    [dict size $means] $target $percentile $added [llength $late]]
+  puts [format "clock: %d leaves, target %.1f ps (the %.0fth percentile), %d delay cells, %d leaves later than the target, %d held back by their launch slack" \
+    [dict size $means] $target $percentile $added [llength $late] $held]
   foreach entry $late {
     puts "clock: late leaf $entry ps"
   }

@@ -57,7 +57,7 @@ append_clock_figures core_clk $build/grt_routed.figures
 # Leaves first, then the partitions' pins against the top's registers. The
 # registers' mean after the leaves' delay cells is counted from the cells'
 # nominal delay, since their wires are not routed yet.
-balance_leaves core_clk $clock_delay_cell $delay_cell_ps $leaf_tolerance $leaf_percentile
+balance_leaves core_clk $clock_delay_cell $delay_cell_ps $leaf_tolerance $leaf_percentile $leaf_launch_margin
 set register_mean [predicted_register_mean $::leaf_times $::leaf_delays $delay_cell_ps]
 
 set partitions [lmap inst [find_instances mcw_part * 8] {$inst getName}]

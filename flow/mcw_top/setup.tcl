@@ -111,9 +111,11 @@ set clock_local_buffer     BUFx4_ASAP7_75t_L
 
 # Balance on the global routes: leaves within this tolerance of the target,
 # a high percentile of the leaves' mean arrivals, and delay cells of about
-# 20 ps at SS
+# 20 ps at SS. A leaf whose launched paths would keep less than the margin
+# is delayed so that its launched and captured paths keep equal slack.
 set leaf_tolerance         10.0
 set leaf_percentile        90.0
+set leaf_launch_margin     20.0
 set delay_cell_ps          20.0
 
 # The core clock's period, and the delay cell that the routed stage puts on
