@@ -155,3 +155,15 @@ must count as well, and the rule was changed so that a leaf whose launched
 paths would keep less than the margin gets the delay that leaves its
 launched and captured paths equal slack (trial T17). T16's hold buffers
 doubled, so the rule costs area where it moves many leaves.
+
+6. The routed ECO stage up to its repair
+========================================
+
+The ECO stage had never run. Its first part (extraction of the routed
+database, the figures before repair and the port registers' delay cells)
+ran on T9c's route, the last routed database, with the stage stopped just
+before repair. Its figures on the extracted wires equalled those of
+sign-off run TS1 on the same layout: setup -349.4 ps at SS and hold
+-91.8 ps at FF. On T9c's tree it put delay cells on 591 early port
+registers, and found 465 later than the mean by more than 47.2 ps. The
+repair, the legalization and the reroute of the stage have not yet run.
