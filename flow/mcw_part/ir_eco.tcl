@@ -14,6 +14,59 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Wire shapes
+# ----------------------------------------------------------------------------
+
+# Each shape of a net's wire as {layer x_min y_min x_max y_max}, a via on
+# both of its metal layers
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths      [odb::dbWirePathItr]
+  set path       [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc overlaps {shape other margin} {
+  lassign $shape layer x_min y_min x_max y_max
+  lassign $other other_layer other_x_min other_y_min other_x_max other_y_max
+  return [expr {$layer eq $other_layer &&
+                $x_min < $other_x_max + $margin && $x_max > $other_x_min - $margin &&
+                $y_min < $other_y_max + $margin && $y_max > $other_y_min - $margin}]
+}
+
+proc overlaps_any {shapes others margin} {
+  foreach shape $shapes {
+    foreach other $others {
+      if {[overlaps $shape $other $margin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
 # Strap copies
 # ----------------------------------------------------------------------------
 
@@ -22,93 +75,177 @@ set block [ord::get_db_block]
 # to the M2 rails with their M3 fill, and the M5 to M6 vias, inside the rows
 # from y_low to y_high. The copies use the grid's own vias, so their cut
 # pitch and enclosures are those of the signed-off grid.
-set pair_width  0.312
-set new_shapes  {}
-set new_regions {}
+#
+# The port budgets count from the registers' mean clock arrival, and a first
+# version that rerouted the register tree's root at u_free_b1 moved that mean
+# by 1.5 ps and took 2 ps of setup from the desc_ready port. A via stack that
+# would come within clock_margin of a clock wire is therefore left out, and
+# the strap is cut where a clock wire crosses it, so that no clock net is
+# routed again. A strap piece without a via up to M6 is left out as well.
+set pair_width    0.312
+set clock_margin  [dbu 0.1]
+set new_shapes    {}
+set new_regions   {}
 
 proc copy_strap_pair {name source_x shift_um y_low y_high} {
-  global pair_width new_shapes new_regions
-  set block [ord::get_db_block]
+  global pair_width clock_margin new_shapes new_regions
+  set block  [ord::get_db_block]
   set x_low  [dbu $source_x]
   set x_high [dbu [expr {$source_x + $pair_width}]]
   set dx     [dbu $shift_um]
   set y0     [dbu $y_low]
   set y1     [dbu $y_high]
-  set vias   0
+
+  # Clock wires near the new pair
+  set region [list any [expr {$x_low + $dx}] $y0 [expr {$x_high + $dx}] $y1]
+  set clock_wires {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      if {[overlaps [lreplace $region 0 0 [lindex $shape 0]] $shape [expr {2 * $clock_margin}]]} {
+        lappend clock_wires $shape
+      }
+    }
+  }
 
   foreach net_name {VSS VDD} {
     set net    [$block findNet $net_name]
-    set copies {}
+    set stacks [dict create]
     set strap  ""
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box xMin] < $x_low || [$box xMax] > $x_high} {
           continue
         }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set moved [list [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]
         if {[$box isVia]} {
-          set via [$box getBlockVia]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
           if {$y < $y0 || $y > $y1} {
             continue
           }
-          lappend copies [list via $via [expr {([$box xMin] + [$box xMax]) / 2 + $dx}] $y [$box getWireShapeType]]
+          set via [$box getBlockVia]
+          set shapes [list [list [[$via getBottomLayer] getName] {*}$moved] [list [[$via getTopLayer] getName] {*}$moved]]
+          dict lappend stacks $y [list via $via [expr {([$box xMin] + [$box xMax]) / 2 + $dx}] $y \
+                                    [$box getWireShapeType] $shapes]
           continue
         }
         set layer [[$box getTechLayer] getName]
         if {$layer eq "M5"} {
           set strap $box
         } elseif {$layer eq "M3" && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-          lappend copies [list rect [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
-                            [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]]
+          dict lappend stacks $y [list rect [$box getTechLayer] {*}$moved [$box getWireShapeType] \
+                                    [list [list M3 {*}$moved]]]
         }
       }
     }
-    if {$strap eq "" || ![llength $copies]} {
+    if {$strap eq "" || ![dict size $stacks]} {
       error "$name: no $net_name strap at x $source_x"
     }
+    set strap_x_min [expr {[$strap xMin] + $dx}]
+    set strap_x_max [expr {[$strap xMax] + $dx}]
 
-    # The new strap runs from its lowest via to its highest.
-    set strap_low  ""
-    set strap_high ""
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach copy $copies {
-      lassign $copy kind object
-      if {$kind eq "rect"} {
-        lassign $copy kind layer x_min y_min x_max y_max shape_type
-        odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape_type
-        lappend new_shapes [list [$layer getName] $x_min $y_min $x_max $y_max]
-        continue
+    # Stacks clear of the clock wires
+    set kept    {}
+    set dropped 0
+    foreach y [lsort -integer [dict keys $stacks]] {
+      set shapes {}
+      foreach copy [dict get $stacks $y] {
+        lappend shapes {*}[lindex $copy end]
       }
-      lassign $copy kind via x y shape_type
-      set sbox [odb::dbSBox_create $swire $via $x $y $shape_type]
-      incr vias
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        lappend new_shapes [list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-      }
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        if {[$layer getName] ne "M5"} {
-          continue
-        }
-        if {$strap_low eq "" || [$sbox yMin] < $strap_low} {
-          set strap_low [$sbox yMin]
-        }
-        if {$strap_high eq "" || [$sbox yMax] > $strap_high} {
-          set strap_high [$sbox yMax]
-        }
+      if {[overlaps_any $shapes $clock_wires $clock_margin]} {
+        incr dropped
+      } else {
+        dict set kept $y [dict get $stacks $y]
       }
     }
-    set x_min [expr {[$strap xMin] + $dx}]
-    set x_max [expr {[$strap xMax] + $dx}]
-    odb::dbSBox_create $swire [$strap getTechLayer] $x_min $strap_low $x_max $strap_high STRIPE
-    lappend new_shapes [list M5 $x_min $strap_low $x_max $strap_high]
-    puts [format "ir_eco: %s %s strap at x %.3f from y %.3f to %.3f" $name $net_name \
-            [microns $x_min] [microns $strap_low] [microns $strap_high]]
-  }
-  puts "ir_eco: $name adds $vias vias"
 
-  set region_x_min [expr {$x_low + $dx}]
-  set region_x_max [expr {$x_high + $dx}]
-  lappend new_regions [list $region_x_min $y0 $region_x_max $y1]
+    # Strap pieces between the clock wires that cross the strap
+    set crossings {}
+    foreach wire $clock_wires {
+      if {[overlaps [list M5 $strap_x_min $y0 $strap_x_max $y1] $wire $clock_margin]} {
+        lappend crossings [list [expr {[lindex $wire 2] - $clock_margin}] [expr {[lindex $wire 4] + $clock_margin}]]
+      }
+    }
+    set pieces {}
+    set piece  {}
+    foreach y [dict keys $kept] {
+      set low  ""
+      set high ""
+      set up   0
+      foreach copy [dict get $kept $y] {
+        foreach shape [lindex $copy end] {
+          if {[lindex $shape 0] eq "M5"} {
+            lassign $shape layer x_min y_min x_max y_max
+            set low  [expr {$low eq "" ? $y_min : min($low, $y_min)}]
+            set high [expr {$high eq "" ? $y_max : max($high, $y_max)}]
+          }
+          if {[lindex $shape 0] eq "M6"} {
+            set up 1
+          }
+        }
+      }
+      if {$low eq ""} {
+        incr dropped
+        continue
+      }
+      if {[llength $piece]} {
+        lassign $piece piece_low piece_high piece_up piece_keys
+        set cut 0
+        foreach crossing $crossings {
+          if {[lindex $crossing 0] < $low && [lindex $crossing 1] > $piece_high} {
+            set cut 1
+          }
+        }
+        if {!$cut} {
+          set piece [list $piece_low $high [expr {$piece_up || $up}] [concat $piece_keys $y]]
+          continue
+        }
+        lappend pieces $piece
+      }
+      set piece [list $low $high $up [list $y]]
+    }
+    if {[llength $piece]} {
+      lappend pieces $piece
+    }
+
+    # Rail stacks below a piece reach the strap only through that piece, so
+    # stacks whose piece has no via to M6 are left out with it.
+    set swire    [odb::dbSWire_create $net ROUTED]
+    set vias     0
+    set made     0
+    set on_piece {}
+    foreach piece $pieces {
+      lassign $piece low high up keys
+      if {!$up} {
+        incr dropped [llength $keys]
+        continue
+      }
+      odb::dbSBox_create $swire [$strap getTechLayer] $strap_x_min $low $strap_x_max $high STRIPE
+      lappend new_shapes [list M5 $strap_x_min $low $strap_x_max $high]
+      puts [format "ir_eco: %s %s strap at x %.3f from y %.3f to %.3f" $name $net_name \
+              [microns $strap_x_min] [microns $low] [microns $high]]
+      incr made
+      lappend on_piece {*}$keys
+    }
+    foreach y $on_piece {
+      foreach copy [dict get $kept $y] {
+        if {[lindex $copy 0] eq "rect"} {
+          lassign $copy kind layer x_min y_min x_max y_max shape_type
+          odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape_type
+        } else {
+          lassign $copy kind via x y_via shape_type
+          odb::dbSBox_create $swire $via $x $y_via $shape_type
+          incr vias
+        }
+        lappend new_shapes {*}[lindex $copy end]
+      }
+    }
+    puts "ir_eco: $name $net_name has $made strap pieces, $vias vias, $dropped stacks left out beside clock wires"
+  }
+
+  lappend new_regions [list [expr {$x_low + $dx}] $y0 [expr {$x_high + $dx}] $y1]
 }
 
 # ----------------------------------------------------------------------------
@@ -133,61 +270,21 @@ copy_strap_pair h3 105.000 1.080 18.9 30.3
 # ----------------------------------------------------------------------------
 
 # A signal wire or via within the spacing margin of a new shape on the same
-# layer loses its wires and is routed again. Vias count on both of their
-# metal layers.
+# layer loses its wires and is routed again. A clock net among them stops
+# the run, since the straps were cut to keep clear of every clock wire.
 set spacing_margin [dbu 0.05]
 
-proc touches_new_metal {layer x_min y_min x_max y_max} {
-  global new_shapes new_regions spacing_margin
-  set near 0
-  foreach region $new_regions {
-    lassign $region region_x_min region_y_min region_x_max region_y_max
-    if {$x_min < $region_x_max + 2 * $spacing_margin && $x_max > $region_x_min - 2 * $spacing_margin &&
-        $y_min < $region_y_max + 2 * $spacing_margin && $y_max > $region_y_min - 2 * $spacing_margin} {
-      set near 1
-    }
-  }
-  if {!$near} {
-    return 0
-  }
-  foreach shape $new_shapes {
-    lassign $shape shape_layer shape_x_min shape_y_min shape_x_max shape_y_max
-    if {$shape_layer eq $layer &&
-        $x_min < $shape_x_max + $spacing_margin && $x_max > $shape_x_min - $spacing_margin &&
-        $y_min < $shape_y_max + $spacing_margin && $y_max > $shape_y_min - $spacing_margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc net_touches_new_metal {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set paths      [odb::dbWirePathItr]
-  set path       [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
+  global new_shapes new_regions spacing_margin
+  foreach shape [wire_shapes $net] {
+    set near 0
+    foreach region $new_regions {
+      if {[overlaps [list [lindex $shape 0] {*}$region] $shape [expr {2 * $spacing_margin}]]} {
+        set near 1
       }
-      foreach layer $layers {
-        if {[touches_new_metal $layer {*}$box]} {
-          return 1
-        }
-      }
+    }
+    if {$near && [overlaps_any [list $shape] $new_shapes $spacing_margin]} {
+      return 1
     }
   }
   return 0
@@ -197,10 +294,7 @@ global_route -start_incremental
 
 set touched {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[net_touches_new_metal $net]} {
+  if {![$net isSpecial] && [net_touches_new_metal $net]} {
     lappend touched $net
   }
 }
@@ -208,9 +302,16 @@ foreach net [$block getNets] {
 set report [open $eco_build/reports/ir_eco_nets.txt w]
 foreach net $touched {
   puts $report "[$net getName] [$net getSigType]"
-  odb::dbWire_destroy [$net getWire]
 }
 close $report
+foreach net $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "clock net [$net getName] lies under the new metal"
+  }
+}
+foreach net $touched {
+  odb::dbWire_destroy [$net getWire]
+}
 puts "ir_eco: [llength $touched] nets lose their wires under the new metal"
 
 # ----------------------------------------------------------------------------
