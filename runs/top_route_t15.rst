@@ -167,3 +167,33 @@ sign-off run TS1 on the same layout: setup -349.4 ps at SS and hold
 -91.8 ps at FF. On T9c's tree it put delay cells on 591 early port
 registers, and found 465 later than the mean by more than 47.2 ps. The
 repair, the legalization and the reroute of the stage have not yet run.
+
+7. Trial T17: launched against captured paths
+=============================================
+
+T17 ran as T16 (2 threads, from T15's tree database) with the rule that
+gives a leaf whose launched paths would keep less than the margin the
+delay that equalizes its launched and captured paths' slack. Its figures
+against T16's are listed in the table below (SS setup, FF hold, ps).
+
+=======================================  ===========  ===========
+Figure at the end of the stage           T16          T17
+=======================================  ===========  ===========
+Leaf delay cells (leaves held back)      128 (82)     130 (80)
+Overflowed edges (last route)            0            0
+Setup WNS at SS                          -82.6        -90.7
+Setup TNS at SS                          -8,651       -9,779
+Hold at FF                               -14.5        -22.4
+Skew at SS (all top registers)           103.3        111.0
+Port skew at SS, FF                      +31.4, -20.7 -33.9, -24.3
+Hold buffers added                       1,550        1,581
+=======================================  ===========  ===========
+
+T17 is worse than T16 in every figure, and its worst path is again the
+watermark broadcast to ``u_part7`` (-90.7 ps), followed by the crossbar's
+skid-to-skid paths. Each leaf is judged alone, on the first route's
+slack, while its neighbours move too, so the finer rule gains nothing.
+The flow keeps T16's rule. The crossbar's paths from a skid buffer's head
+through the 32 arbiters to another skid buffer's head (about 780 ps of
+logic and wire at SS) now bound the top's setup at about -80 ps on the
+global routes whatever the leaves do.

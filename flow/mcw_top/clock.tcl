@@ -268,11 +268,10 @@ proc leaf_arrivals {clock} {
 }
 
 # The worst setup slack in ps of the paths that a leaf's registers launch
-# (output) or capture (input)
-proc leaf_slack {driver direction} {
+proc leaf_launch_slack {driver} {
   set worst 1e9
   foreach name [lsort -unique [dict get $::leaf_registers $driver]] {
-    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == $direction"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && $slack < $worst} {
         set worst $slack
@@ -285,13 +284,12 @@ proc leaf_slack {driver direction} {
 # Delay cells in front of each leaf whose registers' mean arrival lies more
 # than the tolerance before the target. The target is a high percentile of
 # the leaves' means, so that a few late leaves don't set it; those are
-# listed. With a launch margin, a leaf whose launched paths would keep less
-# than the margin gets the delay that leaves its launched and captured paths
-# equal slack, within the delay to the target. On T15's routes the watermark
-# broadcast's registers, delayed by two cells to the target, missed setup at
-# the far partitions by 107 ps; limited by the launched paths alone (trial
-# T16), leaves of the crossbar's skid buffers captured 205 ps before others
-# launched.
+# listed. With a launch margin, a leaf gets no more delay than the paths
+# that its registers launch can give up and keep that margin: on T15's
+# routes the watermark broadcast's registers, delayed by two cells to the
+# target, missed setup at the far partitions by 107 ps (-82.6 ps with the
+# limit, trial T16). Equal slack for each leaf's launched and captured
+# paths did worse (-90.7 ps, trial T17).
 proc balance_leaves {clock delay_cell cell_delay tolerance percentile {launch_margin ""}} {
   set block [ord::get_db_block]
   set means {}
@@ -315,12 +313,10 @@ proc balance_leaves {clock delay_cell cell_delay tolerance percentile {launch_ma
       continue
     }
     if {$launch_margin ne ""} {
-      set launch [leaf_slack $driver output]
-      if {$launch - $count * $cell_delay < $launch_margin} {
-        set capture [leaf_slack $driver input]
-        set balanced [expr {int(round(($launch - $capture) / (2.0 * $cell_delay)))}]
-        set count [expr {max(0, min($count, $balanced))}]
+      set allowed [expr {int(floor(([leaf_launch_slack $driver] - $launch_margin) / $cell_delay))}]
+      if {$allowed < $count} {
         incr held
+        set count [expr {max(0, $allowed)}]
       }
       if {$count < 1} {
         continue

@@ -111,8 +111,8 @@ set clock_local_buffer     BUFx4_ASAP7_75t_L
 
 # Balance on the global routes: leaves within this tolerance of the target,
 # a high percentile of the leaves' mean arrivals, and delay cells of about
-# 20 ps at SS. A leaf whose launched paths would keep less than the margin
-# is delayed so that its launched and captured paths keep equal slack.
+# 20 ps at SS. A leaf is delayed no further than its registers' launched
+# paths allow with the margin kept.
 set leaf_tolerance         10.0
 set leaf_percentile        90.0
 set leaf_launch_margin     20.0
