@@ -15,8 +15,8 @@ mcw_part-ir-eco: $(IR_ECO)/6_final.gds
 
 # The closed database is read and never remade here: a stale key of the
 # partition flow must not rebuild what the ECO starts from. Two malloc arenas
-# keep the detailed router under 12 GB, since with one arena a thread it
-# reached 12.3 GB at 6 threads.
+# take 0.4 GiB off the detailed router's peak, which was 12.0 GiB at 6
+# threads with one arena a thread.
 $(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
 	@test -s $(IR_ECO_START) || { echo "ir_eco: $(IR_ECO_START) is missing, run make mcw_part-final first"; exit 1; }
 	@mkdir -p $(IR_ECO)
