@@ -19,6 +19,7 @@ all: test
 
 include tb/bench.mk
 include flow/mcw_part.mk
+include flow/ir_eco.mk
 include flow/mcw_top.mk
 include model/murphi/model.mk
 include model/proofs/proofs.mk

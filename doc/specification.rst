@@ -533,6 +533,21 @@ They are cleared with local straps and vias and by spreading clustered clock
 buffers, with timing held. An IR map is kept before and after every grid
 change, with a record of each hot spot and its fix.
 
+A hot spot of a level's IR map is a square of the 2 um drop map whose drop
+is a local maximum among its eight neighbours and exceeds half of that
+level's share of the drop limit at 1.25 times virus power. For the
+partition, whose share is 0.4%, the threshold is 0.2% of the supply. A hot
+spot is cleared when its own square falls below the threshold and the
+level's worst drop falls below the drop before the change, with setup and
+hold at least as good as in the signed-off database. The fix is an ECO on a
+copy of the signed-off database with a sign-off configuration of its own,
+which holds logic, pins and outline to that database. Each hot spot is
+recorded with its place, its drop, the rail current near it and its cause,
+together with the IR maps before and after the change on one colour scale.
+A local strap or via stack added for a hot spot keeps clear of clock wires,
+since a change beside the register tree moves the registers' mean clock
+arrival, from which the port budgets are counted.
+
 8. Test
 =======
 

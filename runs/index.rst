@@ -64,6 +64,10 @@ T10    mcw_top   global rt.  -370.7   -106060   -18.5     1509      \-   6941   
 T11    mcw_top   global rt.  -149.6   -27369    -40.1     738       \-   6514    top_route_t10.rst
 T13    mcw_top   route, 1st  \-       \-        \-        \-        32k  \-      top_route_t15.rst
 T15    mcw_top   global rt.  -107.3   -12973    -10.7     0         \-   6475    top_route_t15.rst
+T16    mcw_top   global rt.  -82.6    -8651     -14.5     0         \-   \-      top_route_t15.rst
+T17    mcw_top   global rt.  -90.7    -9779     -22.4     0         \-   \-      top_route_t15.rst
+IS1    mcw_part  IR ECO      +10.1    \-        \-        0         0    3348    part_ir_eco.rst
+IS3    mcw_part  IR ECO      +13.8    0.0       6.0       0         0    3348    part_ir_eco.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
