@@ -123,14 +123,19 @@ tapcell \
 
 source flow/mcw_top/pdn.tcl
 
-# M6 over each partition, left out of the abstract that the flow reads
+# M6 over each partition, left out of the abstract that the flow reads. The
+# detailed router spaces wires from a blockage as from metal of its width,
+# and T15's route kept spacing violations on M6 against the blockages' edges
+# beside the partitions' pins, so each counts as metal of M6's least width,
+# as the abstract's obstruction did.
 set m6_layer [$tech findLayer M6]
 foreach inst $partitions {
   lassign [$inst getLocation] origin_x origin_y
   foreach rect $::partition_m6_obstructions {
     lassign $rect x0 y0 x1 y1
-    odb::dbObstruction_create $block $m6_layer [expr {$origin_x + [dbu $x0]}] [expr {$origin_y + [dbu $y0]}] \
-      [expr {$origin_x + [dbu $x1]}] [expr {$origin_y + [dbu $y1]}]
+    set blockage [odb::dbObstruction_create $block $m6_layer [expr {$origin_x + [dbu $x0]}] [expr {$origin_y + [dbu $y0]}] \
+      [expr {$origin_x + [dbu $x1]}] [expr {$origin_y + [dbu $y1]}]]
+    $blockage setEffectiveWidth [$m6_layer getWidth]
   }
 }
 puts "floorplan: [expr {[llength $partitions] * [llength $::partition_m6_obstructions]}] M6 blockages over the partitions"
