@@ -245,11 +245,13 @@ The maps of the closed database are
 9. What was not run
 ===================
 
-* E3 was made from E2's database by the script's last step alone. The
-  whole script was not run again end to end after that step was added,
-  though ``make mcw_part-ir-eco`` would now run it so. The first version
-  gave the same DEF with the default malloc arenas and with two of them,
-  so the router's result did not depend on that setting.
+* E3 was made from E2's database by the script's last step alone.
+  ``make mcw_part-ir-eco`` was then run again from the closed database in
+  an empty build folder on commit a0a5b74 (6 threads): its DEF and
+  netlist equal E3's byte for byte. Its GDS differs from E3's in its bytes
+  and was not compared by shape, and sign-off did not run on it. The first
+  version gave the same DEF with the default malloc arenas and with two of
+  them, so the router's result did not depend on that setting.
 * The detailed router's resident memory peaked at 11.6 GiB (12.5 GB) in
   E2 and at 12.0 GiB (12.9 GB) in E1, so the bound of 12 GB held only in
   binary units. Two malloc arenas lowered it by 0.4 GiB.
