@@ -197,3 +197,39 @@ The flow keeps T16's rule. The crossbar's paths from a skid buffer's head
 through the 32 arbiters to another skid buffer's head (about 780 ps of
 logic and wire at SS) now bound the top's setup at about -80 ps on the
 global routes whatever the leaves do.
+
+8. Run T15: detailed route
+==========================
+
+T15's global route, without overflow, was routed by the committed
+detailed-route stage (16 rounds, 8 threads). It took 2 h 22 min, of which
+the first two rounds took about 35 minutes each. The violations after
+each round are listed in the table below.
+
+=======  ==========  =======  ==========  =======  ==========
+Round    Violations  Round    Violations  Round    Violations
+=======  ==========  =======  ==========  =======  ==========
+0        23,457      6        529         12       187
+1        8,895       7        440         13       187
+2        8,173       8        405         14       187
+3        1,853       9        323         15       186
+4        848         10       252
+5        623         11       196
+=======  ==========  =======  ==========  =======  ==========
+
+The 186 left stand on the spine's south edge, above the south row's pins
+(y 120 to 160 um), with VSS (70 of the 252 read after round 10) and the
+M6 blockages over the partitions (29) among their sources: wires on M6
+just above a partition's edge kept less than the spacing that the
+router counts from a blockage of the partition's width. The floorplan now
+gives those blockages M6's least width for spacing (commit 482c32c), as
+the abstract's obstruction had; the routed ECO stage of T15 read the
+route with the same change made to its blockages.
+
+On the extracted routed wires, before the ECO stage's repair, T15 reads
+setup -149.7 ps at SS and hold -24.5 ps at FF, against -107.3 ps and
+-10.7 ps on its global routes, with 313 slew violations. The worst paths
+are those of the global route (watermark broadcast to ``u_part7``,
+-149.7 ps; crossbar skid to skid, -125.4 ps). The port registers lie
+within +30.9 ps (SS) and -21.1 ps (FF) of the registers' mean, inside
+sign-off's 47.2 ps, and one of them got a delay cell.
