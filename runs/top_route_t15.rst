@@ -233,3 +233,39 @@ are those of the global route (watermark broadcast to ``u_part7``,
 -149.7 ps; crossbar skid to skid, -125.4 ps). The port registers lie
 within +30.9 ps (SS) and -21.1 ps (FF) of the registers' mean, inside
 sign-off's 47.2 ps, and one of them got a delay cell.
+
+9. Run T15: routed ECO stage
+============================
+
+The ECO stage (8 threads) read T15's route and its extracted parasitics.
+Its repair on the extracted wires is listed in the table below, with the
+figures that repair itself read; the nets it changed carry no extracted
+parasitics there (EST-0027), so its closing figures are optimistic until
+the final stage extracts the new wires.
+
+==================================  ======================================
+Step                                Result
+==================================  ======================================
+Port registers delayed              1 (8 later than the mean by 47.2 ps)
+repair_design                       313 slew violations, 438 buffers in
+                                    304 nets, 68 cells resized
+repair_timing, setup                817 endpoints; 1,017 cells resized (840
+                                    of them to a faster threshold
+                                    voltage), 6 cloned, 70 pin swaps;
+                                    -149.7 to -25.9 ps as repair read it
+repair_timing, hold                 475 endpoints, 709 hold buffers; -5.7 ps
+                                    left at ``u_part3/ing_valid``
+Nets to route again                 4,101
+==================================  ======================================
+
+Closing the router's incremental mode with three congestion rounds took a
+few minutes. The detailed route then stopped about ten minutes in::
+
+    [ERROR DRT-1231] Pin u_watermark.level1_age\[9\]_reg/SE does not have access point
+
+The pin belongs to the scan enable, a net that the repair had not touched,
+beside new cells. The stage now also routes again the signal nets of every
+cell within 0.5 um and a row of a changed cell, and if the router still
+stops on a pin without access, that pin's net loses its wires and the
+route is run again, at most three times (commit 4600aa3). The stage was
+then run again from the same route, on 14 threads.
