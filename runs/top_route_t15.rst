@@ -77,23 +77,23 @@ the same figures as T11's, since the M6 blockage changes no placement. The
 global-route stage took 19 minutes. Its figures against T11's are listed
 in the table below (SS setup, FF hold, ps).
 
-=======================================  ===========  ===========
-Figure at the end of the stage           T11          T15
-=======================================  ===========  ===========
-Overflowed edges, first route (3)        1,387        128
-Overflowed edges, second route (10)      738          0
-Overflowed edges, last route (10)        \-           0
-Setup WNS at SS                          -149.6       -107.3
-Setup TNS at SS                          -27,369      -12,973
-Hold at FF                               -40.1        -10.7
-Slew violations on the second route      1,024        70
-Registers' mean arrival at SS            892.5        873.1
-Skew at SS (all top registers)           108.0        76.6
-Port skew at SS, FF                      +33.7, +31.9 +30.7, +15.9
-Hold buffers added                       1,374        696
-Cells                                    45,779       45,131
-Routing demand                           22.1%        16.6%
-=======================================  ===========  ===========
+=======================================  ============  ============
+Figure at the end of the stage           T11           T15
+=======================================  ============  ============
+Overflowed edges, first route (3)        1,387         128
+Overflowed edges, second route (10)      738           0
+Overflowed edges, last route (10)        \-            0
+Setup WNS at SS                          -149.6        -107.3
+Setup TNS at SS                          -27,369       -12,973
+Hold at FF                               -40.1         -10.7
+Slew violations on the second route      1,024         70
+Registers' mean arrival at SS            892.5         873.1
+Skew at SS (all top registers)           108.0         76.6
+Port skew at SS, FF                      +33.7, +31.9  +30.7, +15.9
+Hold buffers added                       1,374         696
+Cells                                    45,779        45,131
+Routing demand                           22.1%         16.6%
+=======================================  ============  ============
 
 The first route's 128 overflowed edges were the feed of ``u_part3``'s
 clock across the keep-out on M6 (70 cells) and a few cells beside the
@@ -132,19 +132,19 @@ the setup slack of the paths that its registers launch allows, less a
 margin of 20 ps, read on the first route's parasitics. Its figures against
 T15's are listed in the table below (SS setup, FF hold, ps).
 
-=======================================  ===========  ===========
-Figure at the end of the stage           T15          T16
-=======================================  ===========  ===========
-Leaf delay cells (leaves held back)      229 (0)      128 (82)
-Overflowed edges (last route)            0            0
-Setup WNS at SS                          -107.3       -82.6
-Setup TNS at SS                          -12,973      -8,651
-Hold at FF                               -10.7        -14.5
-Skew at SS (all top registers)           76.6         103.3
-Port skew at SS, FF                      +30.7, +15.9 +31.4, -20.7
-Hold buffers added                       696          1,550
-Cells                                    45,131       45,867
-=======================================  ===========  ===========
+=======================================  ============  ============
+Figure at the end of the stage           T15           T16
+=======================================  ============  ============
+Leaf delay cells (leaves held back)      229 (0)       128 (82)
+Overflowed edges (last route)            0             0
+Setup WNS at SS                          -107.3        -82.6
+Setup TNS at SS                          -12,973       -8,651
+Hold at FF                               -10.7         -14.5
+Skew at SS (all top registers)           76.6          103.3
+Port skew at SS, FF                      +30.7, +15.9  +31.4, -20.7
+Hold buffers added                       696           1,550
+Cells                                    45,131        45,867
+=======================================  ============  ============
 
 The watermark broadcast left the list of violators. The worst paths are
 now inside the crossbar, from one skid buffer's head through the arbiters
@@ -176,18 +176,18 @@ gives a leaf whose launched paths would keep less than the margin the
 delay that equalizes its launched and captured paths' slack. Its figures
 against T16's are listed in the table below (SS setup, FF hold, ps).
 
-=======================================  ===========  ===========
-Figure at the end of the stage           T16          T17
-=======================================  ===========  ===========
-Leaf delay cells (leaves held back)      128 (82)     130 (80)
-Overflowed edges (last route)            0            0
-Setup WNS at SS                          -82.6        -90.7
-Setup TNS at SS                          -8,651       -9,779
-Hold at FF                               -14.5        -22.4
-Skew at SS (all top registers)           103.3        111.0
-Port skew at SS, FF                      +31.4, -20.7 -33.9, -24.3
-Hold buffers added                       1,550        1,581
-=======================================  ===========  ===========
+=======================================  ============  ============
+Figure at the end of the stage           T16           T17
+=======================================  ============  ============
+Leaf delay cells (leaves held back)      128 (82)      130 (80)
+Overflowed edges (last route)            0             0
+Setup WNS at SS                          -82.6         -90.7
+Setup TNS at SS                          -8,651        -9,779
+Hold at FF                               -14.5         -22.4
+Skew at SS (all top registers)           103.3         111.0
+Port skew at SS, FF                      +31.4, -20.7  -33.9, -24.3
+Hold buffers added                       1,550         1,581
+=======================================  ============  ============
 
 T17 is worse than T16 in every figure, and its worst path is again the
 watermark broadcast to ``u_part7`` (-90.7 ps), followed by the crossbar's
