@@ -80,7 +80,7 @@ in the table below (SS setup, FF hold, ps).
 =======================================  ============  ============
 Figure at the end of the stage           T11           T15
 =======================================  ============  ============
-Overflowed edges, first route (3)        1,387         128
+Overflowed edges, first route (3)        1,651         128
 Overflowed edges, second route (10)      738           0
 Overflowed edges, last route (10)        \-            0
 Setup WNS at SS                          -149.6        -107.3
