@@ -235,3 +235,25 @@ specification is named.
      - The shift constraints hold both resets at 1 by case analysis, with
        the reason (specification, section 8).
      - the top's sign-off slack check in shift
+   * - R25
+     - The global router gave M7 over the partitions half its tracks,
+       because the partition's abstract obstructs M6, the layer below, so
+       the south row's straight port wires on every second M7 track
+       detoured through the channels and the spine (trial T11: 738
+       overflowed edges, the north row's read data 149.6 ps late).
+     - serious
+     - The top reads the abstract without its M6 obstruction and blocks M6
+       over each partition by a routing blockage of least-width metal,
+       which leaves M7 whole (``runs/top_route_t15.rst``, section 1).
+     - the router's resource table, the top's global-route overflow (none in
+       run T15) and sign-off's routing check
+   * - R26
+     - The crossbar's one-cycle path from each skid buffer's head through
+       the 32 arbiters to another skid buffer's head takes about 780 ps of
+       logic and wire at SS and binds the top's setup once the clock's
+       leaves are balanced (-82.6 ps at global route in trial T16, -125.4 ps
+       on T15's routed wires).
+     - serious
+     - Open. A registered grant, or another cut of that path, is an RTL
+       change with its own review and tests; it has not been made.
+     - the top's sign-off slack check
