@@ -269,3 +269,20 @@ cell within 0.5 um and a row of a changed cell, and if the router still
 stops on a pin without access, that pin's net loses its wires and the
 route is run again, at most three times (commit 4600aa3). The stage was
 then run again from the same route, on 14 threads.
+
+The second run (14 threads, commit 4600aa3) repeated the repair exactly,
+routed again the nets of 9,375 cells beside changed cells (11,511 more
+nets, 15,612 in all) and stopped in the same place, on the same pin::
+
+    [ERROR DRT-1231] Pin u_watermark.level1_age\[9\]_reg/SE does not have access point
+    Error: eco.tcl, 269 DRT-1231
+
+Routing the neighbours' nets again does not give that pin an access
+point, so the pin is not blocked by an old wire. The retry did not act
+either: the error that the script catches carries only the code
+``DRT-1231``, not the text with the pin's name, so the script stopped on
+its first attempt. T15 therefore has no ECO database and no final stage
+yet. Next, the stage reads the pin's name from the router's report, and
+the cause is read at the pin itself: whether repair changed that register
+or a cell beside it (a threshold-voltage swap gives the router a cell
+pattern that the route before had not had).
