@@ -286,3 +286,22 @@ yet. Next, the stage reads the pin's name from the router's report, and
 the cause is read at the pin itself: whether repair changed that register
 or a cell beside it (a threshold-voltage swap gives the router a cell
 pattern that the route before had not had).
+
+10. The pin without access
+==========================
+
+A third run of the ECO stage's first part (14 threads) wrote its database
+just before the detailed route, and the pin was read there. The register
+``u_watermark.level1_age[9]_reg`` is unchanged (``SDFHx1_ASAP7_75t_L``, in
+place, orientation MX), its scan enable ``net17730`` has the same 13 pins
+as on T15's route and keeps its wires, and no new or moved cell stands
+within 0.6 um in its row; only its D net was routed again. The router's
+pin access alone (``pin_access``) on that database, with the same layers,
+finds an access point for every pin and ends without an error. The stop
+therefore comes from the detailed router's pin access on the routed
+database, with its existing wires, and not from the pin's shape or a new
+neighbour. The next attempts are the router's own ECO order on this
+database (its wires kept as guides, or every wire rerouted from the
+guides as in the partition's notes, about two hours on 8 threads here),
+and a retry that reads the pin's name from the router's report rather
+than from the caught error.
