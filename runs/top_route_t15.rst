@@ -305,3 +305,13 @@ database (its wires kept as guides, or every wire rerouted from the
 guides as in the partition's notes, about two hours on 8 threads here),
 and a retry that reads the pin's name from the router's report rather
 than from the caught error.
+
+With the scan-enable net's wires taken out of that database, a detailed
+route of one round went through its first round (30,466 violations, the
+whole stage's destroyed nets included) without DRT-1231. The stage's retry
+now reads the pin's name from the router's messages, captured while the
+route runs (``utl::teeStringBegin``), and finds the pin by the name as the
+router prints it, which was checked on that database. The neighbours'
+nets are no longer routed again, since the stop did not come from a
+neighbour. A fourth run of the stage on T15 (14 threads) was started with
+this change.

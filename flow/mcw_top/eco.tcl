@@ -175,65 +175,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-# The detailed router recomputes pin access beside the new and moved cells,
-# and a pin of an untouched net there can lose its last access point: T15's
-# ECO stopped ten minutes into the detailed route with DRT-1231 on the scan
-# enable of a register beside new buffers. The signal nets of every cell
-# within half a micron and a row of a changed cell are routed again too.
-set bucket [dbu 2.0]
-array set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-      lappend buckets($bx,$by) $inst
-    }
-  }
-}
-set reach_x [dbu 0.5]
-set reach_y [dbu 0.28]
-array set neighbours {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock] ||
-      ([dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name])} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![info exists buckets($bx,$by)]} {
-        continue
-      }
-      foreach other $buckets($bx,$by) {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-          set neighbours([$other getName]) $other
-        }
-      }
-    }
-  }
-}
-set neighbour_nets 0
-foreach name [array names neighbours] {
-  foreach iterm [$neighbours($name) getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr neighbour_nets
-  }
-}
-puts "eco: [array size neighbours] cells beside changed cells, $neighbour_nets more nets to route again"
-
 # Closing the incremental mode takes up the router's congestion rounds
 # again, 50 unless told, over the whole design; with the overflow that the
 # top's routes keep, that ran more than 30 minutes (trials T10b and T12).
@@ -244,25 +185,37 @@ global_route -end_incremental -congestion_iterations 3 -allow_congestion \
 
 # Signals stay on M2 to M7, as in route.tcl.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# A pin that still has no access point stops the router with DRT-1231; its
-# net loses its wires and the route is run again, at most three times.
+
+# The detailed router can stop with DRT-1231 on a pin of an untouched net
+# that has no access point once the database is routed: T15's ECO stopped
+# so twice on the scan enable of an unchanged register, with no new cell
+# beside it, and pin_access alone found the pin's access point. With that
+# net's wires taken out the route went on. The caught error carries only
+# its code, so the pin's name is read from the router's messages, the net
+# loses its wires and the route is run again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -droute_end_iter      $route_rounds \
       -output_drc           $build/reports/eco_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose              1
-  } message]} {
+  } message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
+  set pin_name ""
+  foreach {whole name} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+    set pin_name $name
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  if {$attempt >= 3 || $pin_name eq ""} {
+    error "detailed route stopped: $message"
+  }
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $message
+    error "detailed route stopped on $pin_name: $message"
   }
   puts "eco: $pin_name has no access point, its net is routed again"
   odb::dbWire_destroy [[$iterm getNet] getWire]
