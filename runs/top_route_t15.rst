@@ -315,3 +315,14 @@ router prints it, which was checked on that database. The neighbours'
 nets are no longer routed again, since the stop did not come from a
 neighbour. A fourth run of the stage on T15 (14 threads) was started with
 this change.
+
+The fourth run repeated the repair, stopped again with DRT-1231 on the
+same pin about ten minutes into its detailed route, and the retry acted
+as meant::
+
+    [ERROR DRT-1231] Pin u_watermark.level1_age\[9\]_reg/SE does not have access point
+    eco: u_watermark.level1_age\[9\]_reg/SE has no access point, its net is routed again
+
+The second attempt of its detailed route was past half of its first round
+without a stop when this record was written; its end, the final stage
+and a sign-off run of T15 are still to come.
