@@ -55,11 +55,13 @@ delay_register_tree core_clk $trunk_net $trunk_x $spine_middle_dbu $register_roo
 settle_new_cells
 detailed_placement
 # The far registers' buffers hang from their leaf cell's input net, whose
-# wire then reaches them, so the long clock wires are repaired after them.
-# With the repair before them, two such buffers beside the partitions'
-# reset pins read 362 ps and 292 ps of slew on T18's routed wires.
+# wire then reaches them, so the long clock wires are repaired after them,
+# on an estimate made again (EST-0104 otherwise). With the repair before
+# them, two such buffers beside the partitions' reset pins read 362 ps and
+# 292 ps of slew on T18's routed wires.
 estimate_parasitics -placement
 buffer_far_registers core_clk $clock_local_distance $clock_local_buffer
+estimate_parasitics -placement
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
