@@ -97,12 +97,14 @@ $(TOP)/5_2_route.odb: $(TOP)/route.key
 # runs in a session of its own, since it drops the router's patches from
 # the database in memory.
 $(TOP)/eco.key: FORCE $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
-                flow/mcw_top/extract.tcl flow/mcw_top/eco.tcl
+                flow/mcw_top/extract.tcl flow/mcw_top/fragile_pins.py flow/mcw_top/eco.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.key
 	$(TOP_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/eco_extract.log \
 	  flow/mcw_top/extract.tcl
+	$(TOP_ENV) $(OPENROAD) -python -exit flow/mcw_top/fragile_pins.py > $(TOP)/fragile_pins.log 2>&1 || \
+	  { tail -5 $(TOP)/fragile_pins.log; exit 1; }
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/eco.log \
 	  flow/mcw_top/eco.tcl
 

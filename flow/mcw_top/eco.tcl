@@ -72,6 +72,30 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
+# Each standard cell pin's preferred access points, as the detailed router
+# left them in the database; see the route below.
+proc access_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set list {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend list [list {*}[$point getPoint] [[$point getLayer] getName]]
+      }
+      dict set points "[$inst getName]/[[$iterm getMTerm] getName]" $list
+    }
+  }
+  return $points
+}
+set access_before [access_points]
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -185,6 +209,59 @@ global_route -end_incremental -congestion_iterations 3 -allow_congestion \
 
 # Signals stay on M2 to M7, as in route.tcl.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# An untouched pin can lose the access point that its wire lands on: the
+# router then finds the wire on the pin but no access point inside the
+# window it routes, and stops with DRT-1231. Pin access is computed again
+# here on the edited database, and each untouched pin whose preferred
+# access point moved has its net's wires taken out, so that its net is
+# routed again from its guides.
+pin_access
+set access_after [access_points]
+set moved_pins 0
+set moved_nets 0
+dict for {key points} $access_before {
+  if {![dict exists $access_after $key] || [dict get $access_after $key] eq $points} {
+    continue
+  }
+  set inst_name [file dirname $key]
+  if {[dict get $cells_before $inst_name] ne [dict get $cells_after $inst_name]} {
+    continue
+  }
+  incr moved_pins
+  set net [[$block findITerm $key] getNet]
+  if {$moved_pins <= 20} {
+    puts "eco: access point of $key moved from $points to [dict get $access_after $key]"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr moved_nets
+  }
+}
+puts "eco: $moved_pins untouched pins changed access point, $moved_nets more nets to route again"
+
+# Nets that land on a pin's M2 shape away from its access points stop the
+# router the same way (T18: reader_epoch[416]_reg/SE, reached at the far
+# end of its M2 shape, stopped the route twice). fragile_pins.py lists them
+# from the routed database, and they are routed again from their guides.
+set fragile_file $build/reports/fragile_nets.txt
+if {![file exists $fragile_file]} {
+  error "$fragile_file is missing: run flow/mcw_top/fragile_pins.py first"
+}
+set stream [open $fragile_file]
+set fragile_nets 0
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  set net [$block findNet [lindex [split $line " "] 0]]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr fragile_nets
+  }
+}
+close $stream
+puts "eco: $fragile_nets nets reached off their pins' access points to route again"
 
 # The detailed router can stop with DRT-1231 on a pin of an untouched net
 # that has no access point once the database is routed: T15's ECO stopped
