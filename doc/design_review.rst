@@ -286,3 +286,17 @@ specification is named.
        slack (trial T21); no route has yet run on it.
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
+   * - R29
+     - The ECO stage's detailed route stopped with DRT-1231 on the
+       scan-enable pins of SDFH registers that it did not touch, and each
+       stop cost every round already routed (T15, T18). The routed wires
+       reach those pins on their M2 shape up to a micron from the access
+       point, across a line of the global-route grid, and a routing window
+       that holds the wire end but not the access point stops the router.
+     - serious
+     - The stage routes again, from their guides, the nets that
+       ``flow/mcw_top/fragile_pins.py`` lists from the routed database (807
+       on T18's) and those whose untouched pins' access points moved with
+       the edits (``runs/top_route_t22.rst``, sections 1 and 2).
+     - T18's ECO route: four rounds without a stop, where two earlier runs
+       stopped
