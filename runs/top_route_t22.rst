@@ -129,3 +129,83 @@ area after repair. At global route it reads setup -32.3 ps at SS, hold
 -12.0 ps at FF, skew 72.4 ps at SS, no overflow, and port skew -44.9 ps
 at SS, 2.3 ps inside the 47.2 ps that sign-off allows. T23 has not been
 routed.
+
+5. Run T18: final database and sign-off run TS3
+===============================================
+
+T18's ECO database of section 2 went through the committed final stage
+(seven threads) and was read by ``signoff run`` with every layout and
+timing check except DRC, LVS and the function and logic checks (run TS3,
+``--only placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+commit 0cd8f0c, with the ECO stage's route cut to four rounds as in
+section 2). TS3 is the first sign-off
+read of the new flow. Its results are listed in the table below with
+those of TS1 (T9c's database).
+
+===============  =========================================  =========================================
+Check            TS1                                        TS3
+===============  =========================================  =========================================
+placement        pass                                       pass
+grid             pass                                       pass
+macros           pass                                       fail: the partition's LEF in the
+                                                            database has no M6 obstruction
+power            pass                                       pass
+ir               VSS 31.82%, VDD 1.394%                     VDD 1.28%, VSS 1.27% (pass)
+parasitics       pass                                       pass
+corners          pass                                       pass
+slack            setup -349.4 ps SS, hold -91.8 ps FF       setup -101.6 ps SS (225 endpoints),
+                                                            output setup -290.0 ps SS (4),
+                                                            hold -25.4 ps SS, -25.2 ps FF (30)
+electrical       2,233 slew pins at SS                      129 slew pins at SS, 2 capacitance
+===============  =========================================  =========================================
+
+The worst setup path is the crossbar's skid head to an arbiter's output
+register (``g_skid[4].head_data[25]`` to ``g_port[27].out_data[3]``), as
+on T18's routed wires before the ECO (-63.4 ps). The output miss is the
+crossbar's descriptor output ``desc_data[710]`` from
+``g_port[25].out_data[10]``, and every hold miss is a watermark input into
+``u_watermark.reader_epoch``, the path through the south row's spine
+repeaters. The worst slew pins are ECO repeaters (``wire20321/A``,
+1.067 ns) and a crossbar gate on 59.1 fF. The repair of the ECO stage
+had timed every net that it made as a wire of no length (EST-0027, the
+kit's libraries give no wire load); the flow's own final report reads
+-186.9 ps on a port path where a new hold buffer drives 38.8 fF at
+318 ps of slew. The stage now estimates those nets from placement, with
+the extracted wires kept for the rest (commit 2a6e51c); a test on T18's
+routed database showed a buffer inserted on the watermark port wire
+timed with 28 fF of estimated wire, where it had 1 fF before, and the
+other nets' extracted figures unchanged. No ECO has run with it yet.
+
+The macros check compares the partition's LEF named in the sign-off
+configuration (``build/mcw_part/views/mcw_part.lef``) with the one that
+the top's database was built from, which leaves out the partition's M6
+obstruction and blocks M6 over each partition by routing blockages
+instead (design review R25). The two differ in that obstruction only.
+Whether the configuration names the top's copy or the partition's
+abstract is written with its exact M6 shapes is not settled.
+
+The IR maps of the new grid, drawn by ``make ir-map-top`` from TS3's
+results on a scale of 0 to 2% (``doc/images/mcw_top_ir_vdd_t18.png``,
+``doc/images/mcw_top_ir_vss_t18.png``), show no rail standing out; the
+worst squares, 1.27 to 1.28%, lie inside the south partitions' outlines at
+(94, 64), (460, 64) and (643, 65) um, and the next along the south ports'
+input buffers. TS1's maps
+(``doc/images/mcw_top_ir_vss_ts1.png``) run to their own worst of 31.82%.
+
+The project's checks on T18's final database give the results in the
+table below.
+
+=======================  =====================================================
+Check                    Result on T18's final database
+=======================  =====================================================
+``layout-metrics-top``   every figure meets its target; skew 169.0 ps at SS
+``flat-timing``, func    SS: setup -313.9 ps (``desc_data[710]``), hold
+                         -43.3 ps (``reader_epoch[105]``); FF: hold -13.7 ps;
+                         the partitions' own hold +27.5 ps at SS, +7.9 ps at FF
+``flat-timing``, shift   SS: hold -36.8 ps (``reader_epoch[105]``)
+=======================  =====================================================
+
+In flat timing the partitions' registers arrive at 828 to 840 ps at SS and
+the top's at a mean of 857.5 ps (TS1: the top trailing by 94 to 168 ps).
+The partitions' own hold paths read +7.9 ps at FF inside the hierarchy,
+against +5.4 ps alone.
