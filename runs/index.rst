@@ -72,6 +72,12 @@ T19    mcw_top   global rt.  -114.1   -9714     -13.7     0         \-   \-     
 T20    mcw_top   global rt.  -34.3    -2127     -4.7      0         \-   \-      top_route_t18.rst
 T21    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6228    top_route_t18.rst
 T21    mcw_top   global rt.  -28.7    -2179     -9.8      0         \-   6332    top_route_t18.rst
+T18    mcw_top   routed ECO  \-       \-        \-        \-        960  \-      top_route_t22.rst
+TS3    mcw_top   sign-off    -101.6   -6605     -25.2     \-        \-   6523    top_route_t22.rst
+T22    mcw_top   clock tree  -62.8    -220.0    -19.6     \-        \-   6216    top_route_t22.rst
+T22    mcw_top   global rt.  -29.6    -2305     -17.7     0         \-   6261    top_route_t22.rst
+T23    mcw_top   placement   +0.7     0.0       -16.1     \-        \-   6242    top_route_t22.rst
+T23    mcw_top   global rt.  -32.3    -2370     -12.0     0         \-   6467    top_route_t22.rst
 IS1    mcw_part  IR ECO      +10.1    \-        \-        0         0    3348    part_ir_eco.rst
 IS3    mcw_part  IR ECO      +13.8    0.0       6.0       0         0    3348    part_ir_eco.rst
 IC1    mcw_part  checks      +15.5    \-        6.0       \-        \-   \-      part_ir_eco.rst
