@@ -36,9 +36,14 @@ built     = "build/mcw_top/bumps.toml"
 # Macros
 # ----------------------------------------------------------------------------
 
+# The top's database holds the partition's abstract without its M6
+# obstruction, which routing blockages of least-width metal over each
+# partition stand for, so that M7 keeps its whole capacity over the rows
+# (flow/mcw_top/setup.tcl writes it). The merged GDS carries the
+# partition's own M6.
 [[macro]]
 name = "mcw_part"
-lef  = "build/mcw_part/views/mcw_part.lef"
+lef  = "build/mcw_top/mcw_part_routing.lef"
 gds  = "build/mcw_part/6_final.gds"
 lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", typical = "build/mcw_part/views/mcw_part_typical.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
 
