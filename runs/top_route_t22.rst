@@ -181,8 +181,11 @@ configuration (``build/mcw_part/views/mcw_part.lef``) with the one that
 the top's database was built from, which leaves out the partition's M6
 obstruction and blocks M6 over each partition by routing blockages
 instead (design review R25). The two differ in that obstruction only.
-Whether the configuration names the top's copy or the partition's
-abstract is written with its exact M6 shapes is not settled.
+The configuration now names the top's copy, with its reason (commit
+d7e4e75); ``--only macros`` on the same database then passed 7 of 8
+items, the eighth being the pending row that the change made void. The
+merged GDS still carries the partition's own M6, which the DRC deck
+reads.
 
 The IR maps of the new grid, drawn by ``make ir-map-top`` from TS3's
 results on a scale of 0 to 2% (``doc/images/mcw_top_ir_vdd_t18.png``,
