@@ -157,7 +157,18 @@ slack            setup -349.4 ps SS, hold -91.8 ps FF       setup -101.6 ps SS (
                                                             output setup -290.0 ps SS (4),
                                                             hold -25.4 ps SS, -25.2 ps FF (30)
 electrical       2,233 slew pins at SS                      129 slew pins at SS, 2 capacitance
+clocks           port skew 99.2 ps at SS, clock slew 175.4   pass
+sdc              pass                                       pass
+constrained      pass                                       pass
+exceptions       pass                                       pass
+routing          875 route violations                       994 violations, in 32 of 36 items
+                                                            (end-of-line keep-out on M2 to M6,
+                                                            cut spacing, 5 cut shorts)
 ===============  =========================================  =========================================
+
+The IR and clocks checks failed only on their pending rows, which no
+failure stood under any more; both rows are removed, so both checks pass
+on this database.
 
 The worst setup path is the crossbar's skid head to an arbiter's output
 register (``g_skid[4].head_data[25]`` to ``g_port[27].out_data[3]``), as
