@@ -223,3 +223,50 @@ In flat timing the partitions' registers arrive at 828 to 840 ps at SS and
 the top's at a mean of 857.5 ps (TS1: the top trailing by 94 to 168 ps).
 The partitions' own hold paths read +7.9 ps at FF inside the hierarchy,
 against +5.4 ps alone.
+
+6. Run T22: detailed route
+==========================
+
+T22's global route went through the committed detailed-route stage
+(rounds 0 to 16, eight threads) in 1 h 59 min (T18: 4 h 25 min). The
+violations after each round read are listed in the table below with
+T18's.
+
+=======  ==========  ==========
+Round    T18         T22
+=======  ==========  ==========
+0        26,418      24,683
+1        12,929      9,297
+2        11,885      9,048
+3        4,100       2,039
+5        2,100       957
+8        1,455       815
+10       1,182       668
+12       947         484
+14       838         383
+16       657         371
+=======  ==========  ==========
+
+The crossbar's multiplexer spot of design review R28 (x 330 to 346 um,
+y 133 to 147 um) holds 11 of the 371 (T18: 456 of 657), so the padding
+cleared it. The rest fall into two groups, read from the stage's
+violation report.
+
+* 129 lie in a cluster of 221 inverters at x 378 to 382 um, y 125 to
+  132 um: each inverts an arbiter's ``out_data`` register output (the
+  SDFH gives only QN) on its way to a descriptor port's repeater in the
+  spine's bottom row, and the placer packs them against that row, 975
+  signal pins on 52 um2. T18's route met the same cluster (221
+  violations at round 5) and cleared it by round 15; T22 went from 538
+  at round 5 to 129.
+* 224 lie on the south partitions' north edge (y 122.04 to 122.3 um) on
+  M5 to M7: M5 shorts against the partition at its edge, M6 and M7
+  spacing and end-of-line rules between the landings of neighbouring
+  nets, mostly over ``u_part6`` and ``u_part7`` and beside the spine
+  repeaters. Their count held from round 5 (237) to round 16 (224), and
+  T18's route left 167 of the same kind, so the router does not clear
+  them. Where the partition's edge pins, the M6 blockages over the
+  partition (design review R25) and the repeaters' M7 tracks meet is the
+  next thing to read.
+
+T22 has not been through the ECO stage or sign-off.
