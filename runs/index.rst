@@ -76,6 +76,7 @@ T18    mcw_top   routed ECO  \-       \-        \-        \-        960  \-     
 TS3    mcw_top   sign-off    -101.6   -6605     -25.2     \-        \-   6523    top_route_t22.rst
 T22    mcw_top   clock tree  -62.8    -220.0    -19.6     \-        \-   6216    top_route_t22.rst
 T22    mcw_top   global rt.  -29.6    -2305     -17.7     0         \-   6261    top_route_t22.rst
+T22    mcw_top   route       \-       \-        \-        \-        371  \-      top_route_t22.rst
 T23    mcw_top   placement   +0.7     0.0       -16.1     \-        \-   6242    top_route_t22.rst
 T23    mcw_top   global rt.  -32.3    -2370     -12.0     0         \-   6467    top_route_t22.rst
 IS1    mcw_part  IR ECO      +10.1    \-        \-        0         0    3348    part_ir_eco.rst
