@@ -16,19 +16,12 @@ read_kit_lefs
 read_kit_libs
 read_partition_views
 read_db $build/5_2_route.odb
-
-# Placement estimates come first and the extracted wires over them. Nets
-# that the repair makes or changes are then estimated from placement;
-# with the extracted wires alone they had no wire at all (EST-0027), and
-# T18's ECO left a hold buffer driving a 39 fF port wire at 318 ps of slew
-# that it took for 1 fF, and its final timing read -186.9 ps.
-set_top_parasitics
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_2_route.spef
 }
 read_top_constraints
 set_propagated_clock [all_clocks]
+set_top_parasitics
 set_kit_dont_use
 
 # The global router sees the layers as in grt.tcl, M8 without capacity, so
