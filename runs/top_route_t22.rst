@@ -181,11 +181,18 @@ repeaters. The worst slew pins are ECO repeaters (``wire20321/A``,
 had timed every net that it made as a wire of no length (EST-0027, the
 kit's libraries give no wire load); the flow's own final report reads
 -186.9 ps on a port path where a new hold buffer drives 38.8 fF at
-318 ps of slew. The stage now estimates those nets from placement, with
-the extracted wires kept for the rest (commit 2a6e51c); a test on T18's
-routed database showed a buffer inserted on the watermark port wire
-timed with 28 fF of estimated wire, where it had 1 fF before, and the
-other nets' extracted figures unchanged. No ECO has run with it yet.
+318 ps of slew. Placement estimates made before the extracted wires are
+read give such nets their wires and keep the extracted figures of the
+rest: a test on T18's routed database timed a buffer inserted on the
+watermark port wire with 28 fF of estimated wire, where it had 1 fF
+without them, and left the other nets' figures unchanged. The ECO stage
+with that change (commit 2a6e51c) was run on T18's route (run T18b, six
+threads); its slew repair went as before (446 buffers), and its first
+setup repair stopped with GRT-0703 ("no segment was found in the routing
+that connects to the pin position") 4 minutes later. The change was
+taken out again (commit d6407c4), so the stage's repair still takes the
+nets that it makes for wires of no length, and the cause of GRT-0703
+there is not known.
 
 The macros check compares the partition's LEF named in the sign-off
 configuration (``build/mcw_part/views/mcw_part.lef``) with the one that
