@@ -189,7 +189,8 @@ without them, and left the other nets' figures unchanged. The ECO stage
 with that change (commit 2a6e51c) was run on T18's route (run T18b, six
 threads); its slew repair went as before (446 buffers), and its first
 setup repair stopped with GRT-0703 ("no segment was found in the routing
-that connects to the pin position") 4 minutes later. The change was
+that connects to the pin position"), four and a half minutes into the
+run. The change was
 taken out again (commit d6407c4), so the stage's repair still takes the
 nets that it makes for wires of no length, and the cause of GRT-0703
 there is not known.
