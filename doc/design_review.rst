@@ -281,9 +281,10 @@ specification is named.
        to the upper layers the detailed route kept 657 violations after
        seventeen rounds, most of them there (run T18).
      - serious
-     - Open. The flow now pads every cell by two sites at placement,
-       which lowers the spot's densest bin by 15% at the same placement
-       slack (trial T21); no route has yet run on it.
+     - The flow pads every cell by two sites at placement, which lowers
+       the spot's densest bin by 15% at the same placement slack (trial
+       T21); T22's route on it leaves 11 violations in the spot, against
+       456 in T18's (``runs/top_route_t22.rst``, section 6).
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
    * - R29
@@ -300,3 +301,26 @@ specification is named.
        the edits (``runs/top_route_t22.rst``, sections 1 and 2).
      - T18's ECO route: four rounds without a stop, where two earlier runs
        stopped
+   * - R30
+     - The ECO stage repairs on the extracted wires, and every net that its
+       repair makes has none, so the resizer takes it for a wire of no
+       length (EST-0027, the kit's libraries have no wire load). On T18 a
+       new hold buffer was left driving a 39 fF port wire at 318 ps of
+       slew, and the ECO's own final report read -186.9 ps.
+     - serious
+     - Open. Placement estimates made before the extracted wires are read
+       give those nets their wires, but then stopped the stage's setup
+       repair with GRT-0703 (run T18b) and were taken out again
+       (``runs/top_route_t22.rst``, section 5).
+     - the top's sign-off slack and electrical checks
+   * - R31
+     - With the crossbar's spot cleared, T22's route keeps 371 violations
+       in two places: 129 in a cluster of 221 inverters between the
+       arbiters' output registers and the descriptor ports' repeaters in
+       the spine's bottom row, and 224 on M5 to M7 along the south
+       partitions' north edge, which the router does not clear from round
+       5 on.
+     - serious
+     - Open (``runs/top_route_t22.rst``, section 6).
+     - the top's detailed-route violations, sign-off's routing, DRC and
+       LVS checks
