@@ -16,12 +16,18 @@ read_kit_lefs
 read_kit_libs
 read_partition_views
 read_db $build/5_2_route.odb
+
+# Placement estimates come first and the extracted wires over them, so
+# that the nets that the repair makes are timed with a wire. With the
+# extracted wires alone they had none (EST-0027), and T18's ECO left a
+# hold buffer driving a 39 fF port wire at 318 ps of slew.
+set_top_parasitics
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_2_route.spef
 }
 read_top_constraints
 set_propagated_clock [all_clocks]
-set_top_parasitics
 set_kit_dont_use
 
 # The global router sees the layers as in grt.tcl, M8 without capacity, so
@@ -145,10 +151,12 @@ puts [format "eco: %d port registers delayed, %d later than the mean by more tha
 # along the channels (run T9c: one BUFx16f drove a 285 um leg along the
 # south channel at 1.41 ns of slew), so slew and capacitance are repaired
 # first, then setup, hold and setup again, as in the tree stage.
+# Buffers are not removed: with the estimates, merging a removed buffer's
+# nets stopped the incremental global route with GRT-0703 (run T18b).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Legalization and routing
