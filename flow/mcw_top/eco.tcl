@@ -151,8 +151,9 @@ puts [format "eco: %d port registers delayed, %d later than the mean by more tha
 # along the channels (run T9c: one BUFx16f drove a 285 um leg along the
 # south channel at 1.41 ns of slew), so slew and capacitance are repaired
 # first, then setup, hold and setup again, as in the tree stage.
-# Buffers are not removed: with the estimates, merging a removed buffer's
-# nets stopped the incremental global route with GRT-0703 (run T18b).
+# Buffers are not removed: with the estimates the setup repair stopped
+# with GRT-0703 in the incremental global route (run T18b), and without
+# buffer removal it ran through (run T18c).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
