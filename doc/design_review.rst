@@ -308,10 +308,11 @@ specification is named.
        new hold buffer was left driving a 39 fF port wire at 318 ps of
        slew, and the ECO's own final report read -186.9 ps.
      - serious
-     - Open. Placement estimates made before the extracted wires are read
-       give those nets their wires, but then stopped the stage's setup
-       repair with GRT-0703 (run T18b) and were taken out again
-       (``runs/top_route_t22.rst``, section 5).
+     - Placement estimates are made before the extracted wires are read,
+       which gives those nets their wires, and buffer removal is left out
+       of the setup repair, which stopped with GRT-0703 without that (runs
+       T18b and T18c, ``runs/top_route_t22.rst``, section 5). Not yet
+       routed.
      - the top's sign-off slack and electrical checks
    * - R31
      - With the crossbar's spot cleared, T22's route keeps 371 violations

@@ -191,9 +191,14 @@ threads); its slew repair went as before (446 buffers), and its first
 setup repair stopped with GRT-0703 ("no segment was found in the routing
 that connects to the pin position"), four and a half minutes into the
 run. The change was
-taken out again (commit d6407c4), so the stage's repair still takes the
-nets that it makes for wires of no length, and the cause of GRT-0703
-there is not known.
+taken out again (commit d6407c4). Run T18c repeated it with buffer
+removal left out of the setup repair (``-skip_buffer_removal``, twelve
+threads, stopped after legalization): the repair ran through, inserted
+479 hold buffers instead of 1,177, and left setup at 0.0 ps and hold at
+-12.8 ps on the mixed parasitics, with 3 pins over the slew limit (two
+of them the far registers' clock buffers that the tree stage now
+repairs). The stage carries both changes (commit 1f3a8d9); no ECO with
+them has been routed or read by sign-off.
 
 The macros check compares the partition's LEF named in the sign-off
 configuration (``build/mcw_part/views/mcw_part.lef``) with the one that
