@@ -74,6 +74,7 @@ T21    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6228   
 T21    mcw_top   global rt.  -28.7    -2179     -9.8      0         \-   6332    top_route_t18.rst
 T18    mcw_top   routed ECO  \-       \-        \-        \-        960  \-      top_route_t22.rst
 TS3    mcw_top   sign-off    -101.6   -6605     -25.2     \-        \-   6523    top_route_t22.rst
+T18c   mcw_top   ECO repair  0.0      \-        -12.8     \-        \-   \-      top_route_t22.rst
 T22    mcw_top   clock tree  -62.8    -220.0    -19.6     \-        \-   6216    top_route_t22.rst
 T22    mcw_top   global rt.  -29.6    -2305     -17.7     0         \-   6261    top_route_t22.rst
 T22    mcw_top   route       \-       \-        \-        \-        371  \-      top_route_t22.rst
