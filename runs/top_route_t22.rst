@@ -16,12 +16,12 @@ nets' wires were read from T18's routed database (``5_2_route.odb``, before
 the ECO stage). The shapes of the scan-enable pin and the points where the
 router's wires end on it are listed in the table below, in nm.
 
-=====================================  ===============================  ==================  =====================
-Pin                                    M2 shape of the pin (x)          Access point (x)    Wire end on the pin
-=====================================  ===============================  ==================  =====================
-``u_watermark.reader_epoch[416]_reg``  167,557 to 168,575               168,561 (M1)        167,580 and 167,589
-``u_reg_core.partition_rdata[28]_reg`` 400,135 to 401,153               400,149 (M1)        400,140
-=====================================  ===============================  ==================  =====================
+========================================  ===================  ================  ====================
+Pin                                       M2 shape of the pin  Access point      Wire end on the pin
+========================================  ===================  ================  ====================
+``u_watermark.reader_epoch[416]_reg``     167,557 to 168,575   168,561 (M1)      167,580 and 167,589
+``u_reg_core.partition_rdata[28]_reg``    400,135 to 401,153   400,149 (M1)      400,140
+========================================  ===================  ================  ====================
 
 The SDFH scan-enable pin joins its two M1 ends by an M2 shape across the
 cell, and the router had reached both pins on that M2 shape from the west,
@@ -97,19 +97,19 @@ listed in the table below with T21's, which had the same placement and
 the tree of commit 0d55fbe (ps, SS for setup and FF for hold unless
 named).
 
-===============================  ==========  ==========
-Figure                           T21         T22
-===============================  ==========  ==========
-Tree: setup WNS                  -52.7       -62.8
-Tree: hold at FF                 -11.6       -19.6
-Tree: skew at SS / FF            129.6/100.0 63.8/49.3
-Global route: setup WNS          -28.7       -29.6
-Global route: setup TNS          -2,179      -2,305
-Global route: hold at FF         -9.8        -17.7
-Global route: skew at SS / FF    72.9/58.3   68.0/36.9
-Global route: port skew SS / FF  -36.4/-20.9 -37.5/-21.2
-Global route: overflow           0           0
-===============================  ==========  ==========
+===============================  ============  ============
+Figure                           T21           T22
+===============================  ============  ============
+Tree: setup WNS                  -52.7         -62.8
+Tree: hold at FF                 -11.6         -19.6
+Tree: skew at SS / FF            129.6/100.0   63.8/49.3
+Global route: setup WNS          -28.7         -29.6
+Global route: setup TNS          -2,179        -2,305
+Global route: hold at FF         -9.8          -17.7
+Global route: skew at SS / FF    72.9/58.3     68.0/36.9
+Global route: port skew SS / FF  -36.4/-20.9   -37.5/-21.2
+Global route: overflow           0             0
+===============================  ============  ============
 
 Repairing the long clock wires after the far registers' buffers halves
 the tree's skew. The global route's setup and overflow are those of T21;
@@ -121,14 +121,14 @@ covers. The densest pin bin of the crossbar's spot keeps T21's 910 pins.
 
 In T18's placement the spine's bins of 20 by 10 um above y 160 um held
 cells on 1 to 32% of their area, and the crossbar's bins between y 120
-and 150 um on 43 to 58%, so the spot can spread north. T23 places with a target density of 0.45 instead of 0.55, with
-the same padding (a copy of the placement script, four threads), and runs
-the committed tree and global route. Its densest crossbar bin holds 829
-pins and the spot's bin at (336, 144) um 743 (T22: 890), for 3% more cell
-area after repair. At global route it reads setup -32.3 ps at SS, hold
--12.0 ps at FF, skew 72.4 ps at SS, no overflow, and port skew -44.9 ps
-at SS, 2.3 ps inside the 47.2 ps that sign-off allows. T23 has not been
-routed.
+and 150 um on 43 to 58%, so the spot can spread north. T23 places with a
+target density of 0.45 instead of 0.55, with the same padding (a copy of
+the placement script, four threads), and runs the committed tree and
+global route. Its densest crossbar bin holds 829 pins and the spot's bin
+at (336, 144) um 743 (T22: 890), for 3% more cell area after repair. At
+global route it reads setup -32.3 ps at SS, hold -12.0 ps at FF, skew
+72.4 ps at SS, no overflow, and port skew -44.9 ps at SS, 2.3 ps inside
+the 47.2 ps that sign-off allows. T23 has not been routed.
 
 5. Run T18: final database and sign-off run TS3
 ===============================================
