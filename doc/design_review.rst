@@ -319,8 +319,8 @@ specification is named.
        in two places: 129 in a cluster of 221 inverters between the
        arbiters' output registers and the descriptor ports' repeaters in
        the spine's bottom row, and 224 on M5 to M7 along the south
-       partitions' north edge, which the router does not clear from round
-       5 on.
+       partitions' north edge, at the ingress data pins on every second
+       M5 track, which the router does not clear from round 5 on.
      - serious
      - Open (``runs/top_route_t22.rst``, section 6).
      - the top's detailed-route violations, sign-off's routing, DRC and

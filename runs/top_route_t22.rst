@@ -278,8 +278,13 @@ violation report.
   nets, mostly over ``u_part6`` and ``u_part7`` and beside the spine
   repeaters. Their count held from round 5 (237) to round 16 (224), and
   T18's route left 167 of the same kind, so the router does not clear
-  them. Where the partition's edge pins, the M6 blockages over the
-  partition (design review R25) and the repeaters' M7 tracks meet is the
-  next thing to read.
+  them. Over ``u_part6`` they lie at the partition's ingress data pins:
+  256 M5 pins 24 nm wide on every second M5 track (96 nm apart) along
+  the north edge, read from the partition's abstract and the routed
+  database, whose nets turn up to M6 and M7 at the edge where the M6
+  blockage over the partition (design review R25) ends, so neighbouring
+  landings fall within the spacing rules. Spreading those pins, or
+  taking the nets north on M5 before they turn up, is the next step; it
+  has not been tried.
 
 T22 has not been through the ECO stage or sign-off.
