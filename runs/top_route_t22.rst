@@ -128,7 +128,10 @@ global route. Its densest crossbar bin holds 829 pins and the spot's bin
 at (336, 144) um 743 (T22: 890), for 3% more cell area after repair. At
 global route it reads setup -32.3 ps at SS, hold -12.0 ps at FF, skew
 72.4 ps at SS, no overflow, and port skew -44.9 ps at SS, 2.3 ps inside
-the 47.2 ps that sign-off allows. T23 has not been routed.
+the 47.2 ps that sign-off allows. The box of the output-inverter cluster
+of section 6 (x 377 to 383.5 um, y 125 to 133 um) holds 839 signal pins
+in T23 against 975 in T22, and the 8 um bin over the descriptor ports'
+repeaters 950 against 1,004. T23 has not been routed.
 
 5. Run T18: final database and sign-off run TS3
 ===============================================
