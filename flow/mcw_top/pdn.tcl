@@ -55,6 +55,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set corridor_reach 0.6
 set corridor_pins  6
 
+# A corridor goes on past the south row's north edge into the spine. Where
+# it ended at the edge, the strap above took its track again 72 nm north of
+# the edge, so every corridor wire had to leave M7 in that gap, on the one
+# M6 track there, 8 nm from the M6 blockage over the partition, and beside
+# the ingress pins' M5 wires on every second track: T22's route kept 224
+# violations there from its fifth round on (runs/top_route_t22.rst,
+# section 7). The corridor now reaches over the rows' halo, the port
+# repeaters' row and seven rows more, so that a corridor wire stays on M7
+# up to its repeater and leaves it over the rows, on any of some fifty M6
+# tracks.
+set corridor_overhang [expr {$partition_row_halo_y + 8 * 0.27}]
+
 proc corridor_pin_xs {master} {
   set xs {}
   foreach mterm [$master getMTerms] {
@@ -112,7 +124,7 @@ proc m7_straps {} {
 }
 
 proc crowded_straps {} {
-  global block spine_middle corridor_reach corridor_pins
+  global block spine_middle corridor_reach corridor_pins corridor_overhang
   set crowded {}
   set straps [m7_straps]
   foreach inst [find_instances mcw_part * 8] {
@@ -133,7 +145,7 @@ proc crowded_straps {} {
         }
       }
       if {$count > $corridor_pins} {
-        lappend crowded [list $x0 $x1 [$box yMax]]
+        lappend crowded [list $x0 $x1 [expr {[$box yMax] + [dbu $corridor_overhang]}]]
       }
     }
   }
