@@ -4,7 +4,7 @@
 
 BIST_GATESIM        := $(BUILD)/bist_gatesim
 BIST_GATESIM_TOP_V  ?= $(BUILD)/mcw_top/6_final.v
-BIST_GATESIM_PART_V ?= $(BUILD)/mcw_part/6_final.v
+BIST_GATESIM_PART_V ?= $(IR_ECO)/6_final.v
 BIST_GATESIM_CASE   := tests/cases/bist_gatesim_fault.txt
 BIST_GATESIM_BINARY := $(BIST_GATESIM)/obj/bist_gatesim
 BIST_GATESIM_RUN    := +verilator+seed+1 +verilator+rand+reset+2
