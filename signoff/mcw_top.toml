@@ -5,10 +5,14 @@
 include = ["signoff/mcw_top.limits.toml", "signoff/mcw_top.bumps.toml"]
 design  = "design.json"
 
+# The layout under judgement; a trial database is read with -D top_build=FOLDER
+[vars]
+top_build = "build/mcw_top"
+
 [files]
-synth = "build/mcw_top/1_synth.v"
-odb   = "build/mcw_top/6_final.odb"
-gds   = "build/mcw_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,7 +34,7 @@ sdc  = ["constraints/mcw_top_shift.sdc"]
 # builds, committed beside this file and held equal to the built copy
 [[rebuilt]]
 committed = "signoff/mcw_top.bumps.toml"
-built     = "build/mcw_top/bumps.toml"
+built     = "$top_build/bumps.toml"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -43,7 +47,7 @@ built     = "build/mcw_top/bumps.toml"
 # partition's own M6.
 [[macro]]
 name = "mcw_part"
-lef  = "build/mcw_top/mcw_part_routing.lef"
+lef  = "$top_build/mcw_part_routing.lef"
 gds  = "build/mcw_part/6_final.gds"
 lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", typical = "build/mcw_part/views/mcw_part_typical.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
 
