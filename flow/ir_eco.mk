@@ -6,8 +6,9 @@ IR_ECO         := $(BUILD)/mcw_part_ir_eco
 IR_ECO_START   := $(BUILD)/mcw_part/6_final.odb
 IR_ECO_THREADS ?= 6
 
-.PHONY: mcw_part-ir-eco ir-map-part-ir-eco
-mcw_part-ir-eco: $(IR_ECO)/6_final.gds
+.PHONY: mcw_part-ir-eco mcw_part-ir-eco-spef mcw_part-ir-eco-views ir-map-part-ir-eco
+mcw_part-ir-eco:       $(IR_ECO)/6_final.gds
+mcw_part-ir-eco-spef:  $(IR_ECO)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Straps and reroute
@@ -39,6 +40,29 @@ $(IR_ECO)/6_final.gds: $(IR_ECO)/6_final.def $(IR_ECO)/klayout.lyt
 	  -rd in_files="$(abspath $(PART_GDS))" -rd seal_file="" -rd out_file=6_final.tmp.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
 	mv $(IR_ECO)/6_final.tmp.gds $@
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The ECO script writes no SPEF. The partition's extraction script reads the
+# ECO's database in a session of its own, as the partition's ECO stage runs
+# it, and its one extraction serves every corner.
+$(IR_ECO)/extract.key: FORCE $(IR_ECO)/6_final.odb $(PART_SCRIPTS) flow/mcw_part/extract.tcl
+	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(IR_ECO)/6_final.spef: $(IR_ECO)/extract.key
+	$(PART_ENV) PART_BUILD=$(IR_ECO) EXTRACT_STAGE=6_final $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(IR_ECO)/extract.log flow/mcw_part/extract.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The partition's own view rules, pointed at this folder, write the abstract
+# and each corner's Liberty in sessions of their own.
+mcw_part-ir-eco-views:
+	$(MAKE) mcw_part-views PART_VIEW_BUILD=$(IR_ECO) PART_VIEW_SOURCE=6_final
 
 # ----------------------------------------------------------------------------
 # Maps after the ECO
