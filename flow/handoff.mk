@@ -20,9 +20,9 @@ HANDOFF_PART_LEF    = $(HANDOFF_PART_BUILD)/views/mcw_part.lef
 HANDOFF_PART_VIEWS  = $(HANDOFF_PART).spef $(HANDOFF_PART_LEF) \
                       $(addprefix $(HANDOFF_PART_BUILD)/views/mcw_part_,slow.lib typical.lib fast.lib)
 
-# The top is read from its own stage through links in HANDOFF_TOP_BUILD,
-# where its views and GDS are written, so that its build folder is only
-# read and no hand-off rule can start a top layout stage.
+# The top is read from its own stage through links and a copy in
+# HANDOFF_TOP_BUILD, where its views and GDS are written, so that its build
+# folder is only read and no hand-off rule can start a top layout stage.
 HANDOFF_TOP         = $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE)
 
 .PHONY: handoff handoff-inputs handoff-layout handoff-views handoff-abstract handoff-bad
@@ -111,9 +111,15 @@ HANDOFF_HOLD = $(foreach file,$(HANDOFF_PART_LAYOUT),-o $(file))
 HANDOFF_SETTINGS = -j1 $(HANDOFF_HOLD) PART_VIEW_BUILD=$(HANDOFF_PART_BUILD) PART_VIEW_SOURCE=$(HANDOFF_PART_STAGE) \
                    TOP_VIEW_SOURCE=$(HANDOFF_TOP_STAGE)
 
+# KLayout reads every LEF in the real folder of the DEF, and the top's folder
+# holds the partition's routing abstract, a second mcw_part that stops the
+# stream. The DEF is therefore copied with its time and not linked.
 handoff-views: handoff-layout
 	@mkdir -p $(HANDOFF_TOP_BUILD)
-	@$(foreach suffix,odb def spef v,ln -sfn $(abspath $(TOP)/$(HANDOFF_TOP_STAGE).$(suffix)) $(HANDOFF_TOP).$(suffix);)
+	@$(foreach suffix,odb spef v,ln -sfn $(abspath $(TOP)/$(HANDOFF_TOP_STAGE).$(suffix)) $(HANDOFF_TOP).$(suffix);)
+	@rm -f $(HANDOFF_TOP).def.tmp
+	if [ -L $(HANDOFF_TOP).def ] || ! cmp -s $(TOP)/$(HANDOFF_TOP_STAGE).def $(HANDOFF_TOP).def; then \
+	  cp -p $(TOP)/$(HANDOFF_TOP_STAGE).def $(HANDOFF_TOP).def.tmp && mv -f $(HANDOFF_TOP).def.tmp $(HANDOFF_TOP).def; fi
 	$(MAKE) $(HANDOFF_SETTINGS) $(HANDOFF_PART_VIEWS) $(HANDOFF_PART).gds
 	$(MAKE) --no-print-directory handoff-abstract
 	$(MAKE) $(HANDOFF_SETTINGS) $(TOP_VIEWS) $(HANDOFF_TOP).gds
