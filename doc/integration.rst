@@ -40,9 +40,14 @@ timing.
 3.1 Files
 ---------
 
-``make handoff`` writes the views of both levels into ``build/handoff``
-from each level's final databases. The files are listed in the table
-below, where ``LEVEL`` is ``mcw_top`` or ``mcw_part``.
+``make handoff`` writes the views of both levels into ``build/handoff``.
+The partition is taken from the database of its IR hot-spot ECO
+(``build/mcw_part_ir_eco/6_final``, version E3, signed off in run IS3),
+which holds the signed-off partition of run PS5 with local power straps
+added and the nets under them routed again. The top is taken from its
+final database (``build/mcw_top/6_final``), which has no ECO database. The
+files are listed in the table below, where ``LEVEL`` is ``mcw_top`` or
+``mcw_part``.
 
 ====================================  ===================================================
 File                                  Contents
@@ -73,8 +78,11 @@ FF      0.77 V     0 C          hold
 ======  =========  ===========  ========================================
 
 The layout databases are taken as they stand, and ``make handoff`` never
-reruns a layout stage. The source stage of each level is a make variable
-(``HANDOFF_TOP_STAGE`` and ``HANDOFF_PART_STAGE``, both ``6_final`` by
+reruns a layout stage. It writes the partition's SPEF and views into the
+ECO's own folder and the top's views and GDS into ``build/handoff_top``,
+and it only reads the top's build folder. The source of each level is a
+make variable (``HANDOFF_PART_BUILD``, by default the ECO's folder, and
+``HANDOFF_TOP_STAGE`` and ``HANDOFF_PART_STAGE``, both ``6_final`` by
 default), so that a later ECO database can be handed off the same way. The
 activity files are named by ``HANDOFF_VIRUS`` and the log of their run by
 ``HANDOFF_VIRUS_LOG``. A missing or empty input, an activity run whose log
@@ -86,8 +94,12 @@ the files with ``sha256sum -c manifest.sha256``.
 -------------------------
 
 The GDS of each level is streamed by KLayout from the final DEF, with the
-kit cells' layouts merged in. The top's GDS also merges the partition's
-GDS for each of its eight instances. The kit's SRAM macros have no layout,
+kit cells' layouts merged in. The top's GDS also merges the handed-off
+partition GDS, that of the ECO, for each of its eight instances. The top
+was placed with the closed partition's abstract, and the ECO keeps its
+pins and outline, so the two abstracts are equal byte for byte.
+``make handoff`` stops if the handed-off abstract differs from the one
+that the top's flow reads. The kit's SRAM macros have no layout,
 so the 64 macro cells are empty in both files, and a chip-level DRC or LVS
 must treat them as black boxes.
 
@@ -123,8 +135,10 @@ without fillers and tap cells and without supply pins. The top's netlist
 instantiates ``mcw_part``, and the partition's netlist instantiates the
 four macro types.
 
-The SPEF of each level is extracted by OpenROAD from the final database with
-the kit's one set of extraction rules. The kit has no corner-specific rules,
+The SPEF of each level is extracted by OpenROAD from the handed-off
+database with the kit's one set of extraction rules. The ECO script writes
+no SPEF, so make runs the partition's own extraction script on the ECO's
+database in a session of its own. The kit has no corner-specific rules,
 so the SS, TT and FF files of a level are one extraction under three names,
 and their digests in the manifest are equal. The top's SPEF holds the top's
 own nets only. In a flat analysis each partition instance reads the
@@ -298,8 +312,8 @@ at ``0x1003 + 0x100 p`` starts it. The partition first drains, then tests,
 which takes at most 3,000 cycles. BIST_STATUS at ``0x1004 + 0x100 p`` shows
 draining, running, done, pass and one fail bit per macro. After the BIST the
 group table holds March data and must be written again before ingress is
-enabled. The BIST passes on the partition's final netlist in gate simulation
-(run S4).
+enabled. The BIST passes on the handed-off netlists in gate simulation,
+eight ECO partitions in the top's netlist of run T18 (run IB1).
 
 9. Readers
 ==========
@@ -325,10 +339,14 @@ the macro power used for IR, which rest on the specification's figures of
 ==========
 
 The partition passed its whole sign-off in run S4 on its routed and
-repaired database R3. The top is routed and streamed, but its sign-off runs
-TS1 and TS2 leave routing, IR, DRC, LVS, slack, clocks and electrical open,
-with setup at -349.4 ps at SS and hold at -91.8 ps at FF (TS1). Views handed
-off now are for floorplanning, bump planning and early chip timing only.
+repaired database R3, in run PS5 on its closed database, and in run IS3
+on the database of its IR ECO, which is the one handed off. The top is
+routed and streamed, but its sign-off runs TS1 and TS2 leave routing, IR,
+DRC, LVS, slack, clocks and electrical open, with setup at -349.4 ps at SS
+and hold at -91.8 ps at FF (TS1). Views handed off now are for
+floorplanning, bump planning and early chip timing only.
 The first hand-off, run H1, took the top from run T9c and the partition
-from a rebuild that has no sign-off run. The record of run H1 gives its
-inputs and times.
+from a rebuild that has no sign-off run. The second, run H2, took the
+partition from its IR ECO database, which passed sign-off in run IS3, and
+the top from run T18, which sign-off run TS3 did not pass. The record of
+the hand-off runs gives their inputs and times.
