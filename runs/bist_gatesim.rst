@@ -126,3 +126,86 @@ being edited at the time of the run.
   ``-fno-gate``.
 * The rates rest on the project's behavioural macro models, and the macro
   power of the analyses remains the specification's estimate.
+
+5. Memory BIST on the handed-off netlists, run IB1
+==================================================
+
+Run IB1 repeats ``make bist-gatesim`` on the netlists of hand-off run H2.
+The partition netlist now defaults to the final netlist of the IR ECO
+(``build/mcw_part_ir_eco/6_final.v``, version E3, signed off in run IS3),
+which differs from the closed partition's only in the threshold voltage of
+cell ``_35029_``. The top netlist is ``build/mcw_top/6_final.v``, written
+by run T18. Sign-off run TS3 did not pass on that database, so the top
+netlist is not signed off. The run used commit 0a4383b and 2 threads
+(``GATESIM_JOBS=2``) beside other layout jobs. The digests of the copies
+that the run used are listed in the table below.
+
+===============  ================================  ====================================
+Netlist          MD5                               Source
+===============  ================================  ====================================
+mcw_top.v        748f3c6a7a0111ee3b67f5d553d420b9  run T18, 45,941 cells
+mcw_part.v       bdf899a2c664c90024b40a439656deda  IR ECO E3, 26,606 cells and macros
+===============  ================================  ====================================
+
+The testbench, the models and the planted fault are those of sections 1
+and 2. The results are listed in the table below.
+
+=======  =================  ===================  ===================  =========  =========
+Run      Partition 3        Other partitions     Verdict              Simulated  Wall time
+=======  =================  ===================  ===================  =========  =========
+clean    0x0000000C         0x0000000C           BIST GATESIM PASS    4,073 ns   0.4 s
+faulty   0x00000804         0x0000000C           fails as expected    4,073 ns   0.4 s
+=======  =================  ===================  ===================  =========  =========
+
+The faulty run printed::
+
+    FAULT stuck-at-1 at word 77 bit 45 of bist_gatesim_tb.dut.u_part3.u_cell_b1_hi.u_macro
+    part 3 BIST_STATUS 00000804 done 1 pass 0 fail 08, seen running 1, cycles 946 to 4061
+
+and the target ended with::
+
+    BIST GATESIM PASS: clean run passes on all 8 partitions, faulty run fails on exactly the planted macro
+
+The build took 268 s on 2 threads with 2.45 GB of resident memory, and the
+whole target 4 min 29 s. The BIST starts reached the partitions between
+cycles 756 and 1,201, and the last partition read done at cycle 4,315, as
+in the run of section 2.
+
+6. Virus activity on the handed-off netlists, run IA1
+=====================================================
+
+Run IA1 repeats ``make virus-activity`` on the same two netlists, with
+commit 3d75c01 and 2 threads, so that the activity handed off in run H2
+belongs to the netlists handed off with it. It ended with::
+
+    VIRUS ACTIVITY PASS
+    virus-activity: OpenSTA read_saif of virus.saif on mcw_top annotates 870842 of 871609 pins (99.91%)
+    virus-activity: OpenSTA read_saif of mcw_part.saif on mcw_part annotates 91141 of 91234 pins (99.90%)
+
+The window is again 17,477.14 to 19,363.14 ns, with 100% writes and 100%
+descriptors. The toggle rates are listed in the table below beside those
+of section 3, in the same form.
+
+=========  ==========  =======================  ========================  ================
+Scope      Netlists    Registers                Data nets                 Clock nets
+=========  ==========  =======================  ========================  ================
+mcw_top    section 3   0.1448 (3,072, 1,042)    0.3439 (47,681, 14,601)   1.9481 (346, 0)
+mcw_top    IA1         0.1448 (3,072, 1,042)    0.3394 (48,064, 14,605)   1.9506 (363, 0)
+u_part0    section 3   0.0947 (3,419, 1,255)    0.2388 (23,787, 6,694)    1.1301 (393, 0)
+u_part0    IA1         0.0947 (3,419, 1,255)    0.2388 (23,787, 6,694)    1.1301 (393, 0)
+u_part1-7  IA1         0.0934 to 0.0945         0.2331 to 0.2373          1.1301
+=========  ==========  =======================  ========================  ================
+
+The partitions' rates are those of section 3, since the ECO's netlist has
+the same nets. T18's top has 383 more data nets and 17 more clock nets
+than T9c's. The build took 566 s on 2 threads with 2.87 GB of resident
+memory, and the workload run to the window end 36.8 s.
+
+7. Not covered by runs IB1 and IA1
+==================================
+
+* Both runs are zero-delay, as before. They show the function of the
+  handed-off netlists, not their timing. Any timing through the SRAMs
+  rests on the kit's typical-only SRAM views and is an estimate.
+* The top netlist of run T18 is not signed off.
+* The power and IR analyses were not run again on the new activity.

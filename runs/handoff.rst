@@ -1,10 +1,10 @@
 ..  --------------------------------------------------------------------------
-..  handoff.rst : hand-off run H1 of both levels
+..  handoff.rst : hand-off runs H1 and H2 of both levels
 ..  --------------------------------------------------------------------------
 
-======================
-Run H1: hand-off views
-======================
+==============================
+Runs H1 and H2: hand-off views
+==============================
 
 1. Inputs
 =========
@@ -90,3 +90,183 @@ on the log of a failed run (``tests/cases/handoff_failed_activity.log``).
   stage whose GDS merges it. The target stops on that case.
 * ``make handoff`` is not part of ``make signoff`` or CI, and
   ``make handoff-bad`` is not part of CI.
+
+5. Run H2: inputs
+=================
+
+Run H2 hands off the partition from the database of its IR ECO, version
+E3 in ``build/mcw_part_ir_eco``, which passed sign-off run IS3 (commit
+05841a5). The top is taken from its final database in ``build/mcw_top``,
+which is that of run T18. Sign-off run TS3 on that database did not pass.
+It read setup at -101.6 ps at SS and hold at -25.2 ps at FF, and left
+routing, electrical and flat timing open, so the top is not signed off.
+The top has no ECO database, and its stage stays ``6_final``. Both runs
+of H2 took place on 25 December 2026.
+
+Before this run, ``make handoff`` took the closed partition of run PS5
+from ``build/mcw_part``, and the ECO's SPEF and views existed only in a
+copy extracted by hand (runs IC1 and IV1). Commits 3d75c01, 1b2cd80 and
+9638301 changed the make files so that make writes them from the ECO's
+database in its own folder, and so that the hand-off reads them there.
+Every step used 2 threads beside other layout jobs on the same machine.
+
+The files of the hand-off and their sources are listed in the table below.
+
+=====================  ==================================================  ========================
+File                   Source                                              Made by
+=====================  ==================================================  ========================
+``mcw_part.gds``       ``build/mcw_part_ir_eco/6_final.gds``               the ECO's rebuild
+``mcw_part.lef``,      ``build/mcw_part_ir_eco/views``                     run IV2
+``mcw_part_*.lib``
+``mcw_part.v``         ``build/mcw_part_ir_eco/6_final.v``                 the ECO's rebuild
+``mcw_part_*.spef``    ``build/mcw_part_ir_eco/6_final.spef``              run IX1
+``mcw_top.gds``        ``build/handoff_top/6_final.gds``                   run H2
+``mcw_top.lef``,       ``build/handoff_top/views``                         run H2
+``mcw_top_*.lib``
+``mcw_top.v``,         ``build/mcw_top/6_final``                           run T18
+``mcw_top_*.spef``
+``*.sdc``              ``constraints``                                     commit 9638301
+``*.saif``             ``build/virus``                                     run IA1
+=====================  ==================================================  ========================
+
+The ECO's database, DEF, netlist and GDS are those of the rebuild of
+commit a0a5b74, whose DEF and netlist equal E3's byte for byte. Its GDS
+differs from E3's in the date of its header, and KLayout's layout
+comparison found the two equal in every cell and shape. The handed-off
+GDS therefore holds the layout that sign-off run IS3 read. The activity
+files come from run IA1 (commit 3d75c01) on the same two final netlists
+as the hand-off, and the record of the memory BIST and virus activity
+gives them in section 6.
+
+6. Partition SPEF and views, runs IX1 and IV2
+=============================================
+
+``make mcw_part-ir-eco-views THREADS=2`` ran on commit 3d75c01 from
+22:09:37 to 22:10:47 UTC, with at most 1.08 GB of resident memory. It
+first extracted the ECO's database with the partition's extraction script
+in a session of its own, with ``EXTRACT_STAGE=6_final``, as the
+partition's ECO stage runs it (run IX1, 8 s). It then wrote the abstract
+and the Liberty views at SS, TT and FF, each in a session of its own, with
+the partition's view rules pointed at the ECO's folder (run IV2, 61 s).
+Both steps have content keys (``extract.key`` and ``views.key``). After the
+extraction script was touched, a second make ran no session.
+
+The extraction reported::
+
+    [INFO RCX-0045] Extract 27599 nets, 243606 rsegs, 243606 caps, 335848 ccs
+
+The outputs were compared with those of the hand-made runs. The results
+are listed in the table below.
+
+===========================  =====================================  ==========================
+File                         Compared with                          Result
+===========================  =====================================  ==========================
+``6_final.spef`` (IX1)       the SPEF of run IC1                    equal but the date line
+``mcw_part.lef`` (IV2)       the abstract of run IV1                equal byte for byte
+``mcw_part_slow.lib`` (IV2)  the SS view of run IV1                 equal byte for byte
+``mcw_part_typical.lib``     the TT view of run IV1                 equal byte for byte
+``mcw_part_fast.lib``        the FF view of run IV1                 equal byte for byte
+``mcw_part.lef`` (IV2)       ``build/mcw_part/views/mcw_part.lef``  equal byte for byte
+===========================  =====================================  ==========================
+
+The SPEF of run IC1 equals the SS parasitics of sign-off run IS3 but the
+date line (record of the IR ECO, section 9), so the handed-off SPEF is
+the one that sign-off timed. The kit has one set of extraction rules, so
+the SS, TT and FF files are this one extraction under three names.
+
+7. Top GDS and the partition abstract
+=====================================
+
+The top flow's GDS rule merges ``build/mcw_part/6_final.gds``, the closed
+partition, into the top's GDS. The hand-off now streams the top's GDS
+itself, from a copy of the top's final DEF in ``build/handoff_top``, with
+the handed-off partition GDS merged in for the eight instances. The guard
+on stage names that stood in for this is gone.
+
+Merging the ECO's GDS is right because the top's instances were placed
+with an abstract equal to the ECO's. The top flow reads
+``build/mcw_part/views/mcw_part.lef``, and the routing abstract in T18's
+folder is that file without its M6 obstruction, as was checked by hand.
+The ECO keeps pins and outline (the frozen check of IS3), and its
+abstract equals that file byte for byte (section 6). ``make handoff`` now
+stops when the two differ. ``make handoff-bad`` shows it stopping on an
+abstract with ``core_clk`` moved by 0.216 um
+(``tests/cases/handoff_other_abstract.lef``)::
+
+    handoff: the partition abstract build/mcw_part_ir_eco/views/mcw_part.lef differs
+    from tests/cases/handoff_other_abstract.lef, which the top was placed with
+
+The three older cases of ``make handoff-bad`` still stop as they must.
+
+The merged GDS was read back with KLayout's Python module. Its
+``mcw_top`` cell holds eight instances of ``mcw_part``, and that cell has
+the same number of shapes on every layer as the ECO's GDS. Against the
+closed partition's GDS it has 21 more M5 shapes, among them the ECO's
+straps, and other counts on M2 to M4, where nets were routed again.
+
+8. Steps and times of run H2
+============================
+
+``make handoff THREADS=2`` ran twice. The first run, on commit 1b2cd80,
+wrote the top's views and stopped at the top's GDS. KLayout had read the
+DEF through a link into the top's folder, and it reads every LEF in the
+DEF's real folder, where the top flow keeps the partition's routing
+abstract::
+
+    ERROR: RuntimeError: Duplicate MACRO name: mcw_part (inside MACRO) (line=8, cell=,
+    file=mcw_part_routing.lef) in Layout.read
+
+Commit 9638301 copies the DEF, with its time, instead of linking it. The
+second run then found every view up to date by its content key, streamed
+the top's GDS and wrote the folder. The steps are listed in the table
+below, with their times in UTC.
+
+==========================================  =================  ============
+Step                                        Time               Duration
+==========================================  =================  ============
+Partition SPEF and views                    up to date (IV2)   0 s
+Top view at SS, with the LEF                22:24:12-22:25:30  78 s
+Top view at TT                              22:25:30-22:26:33  63 s
+Top view at FF                              22:26:33-22:27:37  64 s
+Top GDS, first run                          22:27:38-22:27:40  stopped
+Top DEF copied, top GDS streamed            22:30:19-22:30:48  29 s
+Copies and manifest                         22:30:48-22:30:51  3 s
+==========================================  =================  ============
+
+The largest session was the top's view at SS, with 2.85 GB of resident
+memory, and KLayout took 2.04 GB for the top's GDS. The top's models were
+written over the ECO partition's models of the same corner. The top's
+abstract opened the PLL keep-out in 14 obstructions, as in run H1.
+
+9. Result of run H2
+===================
+
+The second run ended with::
+
+    handoff: 24 files in build/handoff
+
+The folder holds 611 MB, and ``sha256sum -c manifest.sha256`` verified
+all 24 files. The manifest names commit 9638301 without local changes and
+both sources. The digests of the partition's files equal those of their
+sources in ``build/mcw_part_ir_eco``.
+
+10. Open points of run H2
+=========================
+
+* The top is not signed off. Its database is that of run T18, which
+  sign-off run TS3 did not pass, so its views serve early integration only.
+* The top was placed and timed with the closed partition's models. The
+  ECO's models differ in 16 input constraints by up to 2.9 ps, and the
+  setup of ``desc_ready`` fell by 22.4 ps (record of the IR ECO,
+  section 9). The top has not been timed on them.
+* Every arc of the Liberty models that passes an SRAM rests on the kit's
+  typical-only SRAM views and is an estimate.
+* The kit has one set of extraction rules, so each level's three SPEF files
+  are one extraction.
+* The top flow's own GDS rule reads the DEF in the top's folder, beside the
+  routing abstract, and stops with the same KLayout error. T18's folder
+  holds no GDS of its own, and its ``gds.log`` shows that error. The
+  hand-off does not depend on that rule.
+* The hand-off's GDS was not run through DRC or LVS.
+* ``make handoff`` and ``make handoff-bad`` are still not part of
+  ``make signoff`` or CI.

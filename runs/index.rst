@@ -84,6 +84,11 @@ IS1    mcw_part  IR ECO      +10.1    \-        \-        0         0    3348   
 IS3    mcw_part  IR ECO      +13.8    0.0       6.0       0         0    3348    part_ir_eco.rst
 IC1    mcw_part  checks      +15.5    \-        6.0       \-        \-   \-      part_ir_eco.rst
 IV1    mcw_part  views       \-       \-        \-        \-        \-   \-      part_ir_eco.rst
+IB1    both      gate sim.   \-       \-        \-        \-        \-   \-      bist_gatesim.rst
+IX1    mcw_part  extraction  \-       \-        \-        \-        \-   \-      handoff.rst
+IV2    mcw_part  views       \-       \-        \-        \-        \-   \-      handoff.rst
+IA1    both      activity    \-       \-        \-        \-        \-   \-      bist_gatesim.rst
+H2     both      hand-off    \-       \-        \-        \-        \-   \-      handoff.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

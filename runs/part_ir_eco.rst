@@ -397,3 +397,11 @@ changed by at most 0.084 fF (``ing_data[97]``), and the area is unchanged.
   their cases do not depend on the ECO.
 * The IR figures are static, at the virus power, from the typical SRAM
   views and the specification's macro figures, and are estimates.
+
+11. Later runs
+==============
+
+Make now extracts E3's database and writes its views in the ECO's own
+folder (runs IX1 and IV2), and both equal those of runs IC1 and IV1.
+Hand-off run H2 takes the partition from that folder. The record of the
+hand-off runs gives both, in sections 6 to 9.
