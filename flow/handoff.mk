@@ -107,7 +107,7 @@ handoff-inputs: handoff-layout
 # The partition's layout files are held old (make -o), so that only the
 # extraction, view and GDS rules run here, and the sessions run one at a
 # time. The partition comes first, because the top's views and GDS read it.
-HANDOFF_HOLD = $(foreach file,$(HANDOFF_PART_LAYOUT),-o $(file))
+HANDOFF_HOLD     = $(foreach file,$(HANDOFF_PART_LAYOUT),-o $(file))
 HANDOFF_SETTINGS = -j1 $(HANDOFF_HOLD) PART_VIEW_BUILD=$(HANDOFF_PART_BUILD) PART_VIEW_SOURCE=$(HANDOFF_PART_STAGE) \
                    TOP_VIEW_SOURCE=$(HANDOFF_TOP_STAGE)
 
