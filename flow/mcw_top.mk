@@ -123,15 +123,23 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.key
 TOP_LEFS := $(PART_LEFS) $(TOP_PART_LEF)
 TOP_GDS  := $(PART_GDS) $(PART)/6_final.gds
 
-$(TOP)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_PART_LEF)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+# KLayout reads every LEF in the DEF's own folder, and the top's folder holds
+# the partition's routing abstract, a second mcw_part that stops the stream.
+# The DEF is streamed from a folder of its own under a hard link.
+TOP_GDS_DIR := $(TOP)/gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(PART)/6_final.gds
-	cd $(TOP) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mcw_top -rd in_def=6_final.def \
+$(TOP_GDS_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_PART_LEF)
+	mkdir -p $(TOP_GDS_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_GDS_DIR)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_GDS_DIR)/klayout.lyt $(PART)/6_final.gds
+	ln -f $(TOP)/6_final.def $(TOP_GDS_DIR)/6_final.def
+	cd $(TOP_GDS_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mcw_top -rd in_def=6_final.def \
 	  -rd in_files="$(abspath $(TOP_GDS))" -rd seal_file="" -rd out_file=6_final.tmp.gds \
-	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
-	mv $(TOP)/6_final.tmp.gds $@
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || \
+	  { tail -3 gds.log; exit 1; }
+	mv $(TOP_GDS_DIR)/6_final.tmp.gds $@
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
