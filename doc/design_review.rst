@@ -319,9 +319,15 @@ specification is named.
        in two places: 129 in a cluster of 221 inverters between the
        arbiters' output registers and the descriptor ports' repeaters in
        the spine's bottom row, and 224 on M5 to M7 along the south
-       partitions' north edge, at the ingress data pins on every second
-       M5 track, which the router does not clear from round 5 on.
+       partitions' north edge, which the router does not clear from round
+       5 on. 220 of the 224 name one of 72 nets whose M7 wire over the
+       south row runs on a left-out strap's track and must leave M7 in the
+       72 nm before that strap starts again above the edge, where the one
+       M6 track lies 8 nm from the partition's M6 blockage.
      - serious
-     - Open (``runs/top_route_t22.rst``, section 6).
+     - The left-out straps' gaps go on 3.24 um past the south row's north
+       edge, over the halo and the port repeaters' rows (commit 164cf7c,
+       ``runs/top_route_t24.rst``, section 2). The inverter cluster is
+       open.
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
