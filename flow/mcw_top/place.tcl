@@ -69,6 +69,50 @@ remove_buffers
 # placed by wire length and timing is repaired after it.
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
+# The crossbar's output stage, an inverter after each register whose QN
+# drives a port, is pulled toward the port repeaters east of the region
+# and piled up against the region's east edge: 134 cells on 9 um2 at 92%
+# in T22's placement, where the route kept 129 violations and detoured
+# port wires up to 67 fF. Each such cell moves beside its register.
+set output_stage 0
+foreach inst [$block getInsts] {
+  if {[lindex [split [$inst getName] .] 0] ne "u_crossbar"} {
+    continue
+  }
+  set inputs {}
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {$output eq "" || [llength $inputs] != 1} {
+    continue
+  }
+  set output_net [$output getNet]
+  if {![llength [$output_net getBTerms]] || [llength [$output_net getITerms]] != 1} {
+    continue
+  }
+  set register ""
+  foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq ""} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  $inst setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+  incr output_stage
+}
+puts "place: $output_stage crossbar output cells moved beside their registers"
+
 # Each copy of the last reset stage stands beside the reset pin of the
 # partition that it drives, below the pin, where the spine or the south
 # channel lies.
