@@ -327,7 +327,28 @@ specification is named.
      - serious
      - The left-out straps' gaps go on 3.24 um past the south row's north
        edge, over the halo and the port repeaters' rows (commit 164cf7c,
-       ``runs/top_route_t24.rst``, section 2). The inverter cluster is
-       open.
+       ``runs/top_route_t24.rst``, section 2). The crossbar's output
+       inverters, piled against the crossbar region's east edge, move
+       beside their registers after global placement (commit 271a082, run
+       T25's placement: the densest 3 um square from 310 signal pins at 92%
+       to 88 pins at 26%).
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
+   * - R32
+     - In T22's final database the partitions' registers, read as each
+       clock pin's arrival midway between early and late plus the
+       partition's own mean insertion (305.2 ps at SS, 174.9 ps at FF),
+       come 12 to 52 ps after the top registers' mean of 906.9 ps at SS
+       and 15 to 63 ps after its 514.5 ps at FF, where the tree stage aims
+       at 10 ps from the latest. A port wired straight to a partition is
+       timed from the top registers' mean, so that offset and the 5%
+       derates leave no window: on T22's routed wires ``ing_valid[3]``
+       into ``u_part3`` needs 42.5 ps from port to pin for hold at FF,
+       where setup at SS allows 62.8 ps, which its buffer and wire give as
+       about 29 ps at FF (T22's final: hold -32.0 ps at FF).
+     - serious
+     - Open. The top registers' mean is to meet the partitions' registers
+       on the routed clock wires, at both corners
+       (``runs/top_route_t24.rst``, section 5).
+     - the flow's clock figures at both corners, sign-off's slack check at
+       FF, flat timing's arrival by level

@@ -84,3 +84,93 @@ Port skew at SS / FF (ps)              -37.5 / -21.2  -38.0 / -21.4
 Overflowed edges                       0              0
 Cell area (um2)                        6,261.4        6,258.8
 =====================================  =============  =============
+
+4. Run T22: the ECO stage and the final database
+================================================
+
+T22's route (``runs/top_route_t22.rst``, section 6) went through the
+committed ECO and final stages (commit ab81de6, eight threads), the first
+ECO run with placement estimates under the extracted wires and without
+buffer removal in its setup repair (design review R30). The repair's
+steps are listed in the table below.
+
+=========================================  ==========================================
+Step                                       Result
+=========================================  ==========================================
+Slew and capacitance repair                376 slew violations, 502 buffers on 371
+                                           nets, 73 cells resized
+Setup repair                               153 endpoints, -70.3 ps to -23.9 ps at SS
+                                           (``u_part5/ing_valid``, 3 endpoints left)
+Hold repair                                674 endpoints, 837 hold buffers, -37.9 ps to
+                                           -28.7 ps (``u_part3/ing_valid``, stopped
+                                           within its margin)
+Legalization                               521 new cells moved off the partitions
+Nets routed again                          2,902 (832 reached off their pins' access
+                                           points, 22 with a moved access point)
+Detailed route, rounds 0 to 16             8,908, 1,460, 1,187, 624 ... 459 (round 10)
+                                           ... 371 violations, 2 h 13 min, 25.4 GB peak
+=========================================  ==========================================
+
+The route ran without a DRT-1231 stop. Its 371 violations lie 209 on the
+south row's north edge (section 1), 102 in the crossbar's output-inverter
+cluster (section 6) and 60 elsewhere, at most six in any 20 by 10 um
+square.
+
+The final stage's own figures are listed in the table below. They show
+what the two clusters do to the wires through them.
+
+=========================  ========================================================
+Figure (final, T22)        Value
+=========================  ========================================================
+Setup at SS                -386.4 ps, ``desc_data[686]`` from
+                           ``g_port[24].out_data[14]``, four descriptor outputs
+                           below -180 ps; inside the top -45.8 ps (skid to skid)
+Hold at FF                 -32.0 ps, ``ing_valid[3]`` into ``u_part3``
+                           (section 5)
+Slew                       83 pins over 250 ps, the worst 1,182 ps
+Capacitance                3 pins, the worst 67.5 fF against 46.1 fF
+Clock skew at SS / FF      71.7 / 67.0 ps
+=========================  ========================================================
+
+The worst output path runs through the inverter ``u_crossbar._21412_``
+at (377.6, 125.8) um in the cluster, which drives a repair buffer 15 um
+east of it: the routed net detours around the cluster and carries
+67.2 fF, so the inverter's output slews at 1,078 ps and the path takes
+392 ps in that one stage. The other worst slew pins lie on the same kind
+of net. Design review R31 covers the cause.
+
+5. The partitions' clock against the top's registers
+====================================================
+
+The hold miss of T22's ECO and final stages lies on ``ing_valid``, which
+runs from its port through one input buffer straight to a partition pin.
+Its budgets count from the top registers' mean clock arrival, and the
+partition's timing view adds the partition's own insertion. The clock
+arrivals of T22's final database were read in one session on its SPEF,
+midway between early and late as sign-off measures the mean. They are
+listed in the table below, with the partition's own mean insertion of
+305.2 ps at SS and 174.9 ps at FF (sign-off run PS5) added.
+
+==============================  ==========  ==========
+Arrival (ps)                    SS          FF
+==============================  ==========  ==========
+Top registers' mean (2,985)     906.9       514.5
+Partition clock pins            613.8 to    354.5 to
+                                653.6       402.4
+Partitions' registers           919.0 to    529.4 to
+                                958.8       577.3
+Partitions after the top        12 to 52    15 to 63
+==============================  ==========  ==========
+
+The partitions' registers therefore come 12 to 63 ps after the top's at
+both corners, where the tree stage aims at 10 ps from the latest
+partition. With the 5% derates on about 900 ps of clock at SS, the path
+from ``ing_valid[3]`` to ``u_part3`` on T22's routed wires may take at
+most 62.8 ps at SS for setup and needs at least 42.5 ps at FF for hold.
+Its buffer and wire take 30.3 ps at SS and 13.8 ps at FF, so any added
+delay that holds setup gives at most about 29 ps at FF: the window is
+closed, and the hold repair stopped there. A partition later than the top
+costs such a path its offset at FF in full and gives it back at SS only in
+the ratio of its delay between the corners (about 2.2 for a small
+buffer), so bringing the top's registers onto the partitions' would open
+it. This is design review R32; no run has tried it.
