@@ -174,3 +174,39 @@ costs such a path its offset at FF in full and gives it back at SS only in
 the ratio of its delay between the corners (about 2.2 for a small
 buffer), so bringing the top's registers onto the partitions' would open
 it. This is design review R32; no run has tried it.
+
+6. Cause of the output-inverter cluster, and run T25's placement
+================================================================
+
+The crossbar's arbiters register each descriptor bit in an SDFH cell,
+whose only output is QN, so synthesis puts an inverter between each such
+register and its port. The crossbar's cells are held in a region that
+ends at x 382.67 um, with the register port's core side in the region
+east of it, and the ports' repeaters stand at the ports' own x, up to
+x 510 um. Global placement pulled the inverters of the ports east of the
+crossbar against the region's east edge. The cells and signal pins of
+T22's placement were counted in 3 um squares with a short script outside
+the repository; the square at x 378 to 381 um, y 125 to 128 um held 134
+crossbar cells, 111 of them inverters, at 92% of its area with 310
+signal pins, and the square east of it 193.
+
+The placement script now moves each crossbar cell whose single input
+comes from a register and whose output drives only a port beside that
+register, right after global placement (commit 271a082). Run T25 placed
+T24's floorplan with it (four threads): 896 cells moved, and the figures
+of the same squares are listed in the table below.
+
+=======================================  ==========  ==========
+Figure (placement)                       T24         T25
+=======================================  ==========  ==========
+Square x 378 to 381, y 125 to 128 um     310 pins,   88 pins,
+                                         92%         26%
+Densest 3 um square in x 360 to 432 um   310 pins    141 pins
+Densest 8 um square of the top           1,006       925
+Setup WNS at SS (ps)                     +0.2        +0.2
+Hold at FF (ps)                          -16.1       -16.1
+Cell area (um2)                          6,228.1     6,239.8
+=======================================  ==========  ==========
+
+The densest 8 um square of T25 is the crossbar's multiplexer spot of
+design review R28, with the same count as in T24.
