@@ -89,6 +89,13 @@ IX1    mcw_part  extraction  \-       \-        \-        \-        \-   \-     
 IV2    mcw_part  views       \-       \-        \-        \-        \-   \-      handoff.rst
 IA1    both      activity    \-       \-        \-        \-        \-   \-      bist_gatesim.rst
 H2     both      hand-off    \-       \-        \-        \-        \-   \-      handoff.rst
+T22    mcw_top   routed ECO  -23.9    \-        -28.7     \-        371  \-      top_route_t24.rst
+T22    mcw_top   final       -386.4   -2822     -32.0     \-        \-   6426    top_route_t24.rst
+TS4    mcw_top   sign-off    -387.9   \-        -28.9     \-        \-   6426    top_route_t24.rst
+T24    mcw_top   global rt.  -29.5    -2256     -16.2     0         \-   6259    top_route_t24.rst
+T24    mcw_top   route       \-       \-        \-        \-        \-   \-      top_route_t24.rst
+T25    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240    top_route_t24.rst
+T25    mcw_top   global rt.  -28.8    -2238     -14.2     0         \-   6362    top_route_t24.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -210,3 +210,29 @@ Cell area (um2)                          6,228.1     6,239.8
 
 The densest 8 um square of T25 is the crossbar's multiplexer spot of
 design review R28, with the same count as in T24.
+
+T25 went on through the committed tree and global-route stages (four
+threads, beside sign-off run TS4) to a global route with no overflow,
+whose figures are listed in the table below with T24's. The tree and
+global-route stages added 948 more cells than T24's (103 um2), most of
+them repeaters on the longer nets from the moved inverters to the ports'
+repeaters.
+
+=====================================  =============  =============
+Figure at global route                 T24            T25
+=====================================  =============  =============
+Setup WNS at SS (ps)                   -29.5          -28.8
+Setup TNS at SS (ps)                   -2,256.3       -2,238.3
+Hold at SS (ps)                        -18.2          -11.8
+Hold at FF (ps)                        -16.2          -14.2
+Clock skew at SS / FF (ps)             64.9 / 43.8    67.9 / 40.3
+Port skew at SS / FF (ps)              -38.0 / -21.4  -35.9 / -21.2
+Overflowed edges                       0              0
+Cells                                  44,199         45,147
+Cell area (um2)                        6,258.8        6,361.7
+=====================================  =============  =============
+
+T24's detailed route was stopped in its second round, with 24,095
+violations after the first (T22: 24,683), so that T25, which carries both
+changes, could route on the same threads. T25's detailed route started at
+02:01 with eight threads.
