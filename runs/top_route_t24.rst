@@ -234,5 +234,5 @@ Cell area (um2)                        6,258.8        6,361.7
 
 T24's detailed route was stopped in its second round, with 24,095
 violations after the first (T22: 24,683), so that T25, which carries both
-changes, could route on the same threads. T25's detailed route started at
-02:01 with eight threads.
+changes, could route on the same threads. T25's detailed route started
+with eight threads.
