@@ -236,3 +236,52 @@ T24's detailed route was stopped in its second round, with 24,095
 violations after the first (T22: 24,683), so that T25, which carries both
 changes, could route on the same threads. T25's detailed route started
 with eight threads.
+
+7. Sign-off run TS4 on T22's final database
+===========================================
+
+T22's final database was streamed to GDS with the committed rule (which now
+streams from a folder of its own, commit f59ec50) and read by ``signoff
+run`` with every check except the function checks, which CI runs, and the
+record (run TS4, commit ab81de6 for the database, the configuration read
+with ``-D top_build`` on T22's folder, six jobs beside T24's and T25's
+runs). It took 2 h 7 min. The results are listed in the table below with
+those of TS3 on T18's final database.
+
+===============  ==========================================  ==========================================
+Check            TS3 (T18)                                   TS4 (T22)
+===============  ==========================================  ==========================================
+placement, grid  pass                                        pass
+power, ir        pass, 1.28% VDD, 1.27% VSS                  pass, 1.27% on each rail
+parasitics,      pass                                        pass
+corners
+clocks, sdc,     pass                                        pass
+constrained,
+exceptions
+macros           fail (abstract named)                       pass
+size, rtl,       not run                                     pass
+equiv,
+structure,
+gatesim,
+crossings
+slack            setup -101.6 ps SS, output -290.0 ps,       setup -45.8 ps SS (93 endpoints), output
+                 hold -25.2 ps FF                            -387.9 ps, hold -28.9 ps FF (61), -26.6
+                                                             ps SS
+electrical       129 slew pins, 2 capacitance                83 slew pins, 3 capacitance
+routing          994 violations                              457 violations in 30 rule items
+drc              not run                                     249 markers in 11 classes on 444 of
+                                                             2,220 windows
+lvs              not run                                     66 shorts, six items pass
+goals            not run                                     fail: the bench's figures, not run
+===============  ==========================================  ==========================================
+
+Of the 457 routing violations, 209 lie on the south row's north edge and
+102 in the output-inverter cluster (sections 1 and 6). The DRC markers
+lie there too, except for 113 ``M6 may not bend`` markers at the grid's
+M5 to M6 via arrays on the VDD strap south of the south row (y 7.23 um),
+whose M6 does not line up with the strap's edge, a class that TS1 found
+as well. One of the 66 shorts is VDD to a clock net at a point of that
+strap's edge where the GDS has M6 that the database has not. The worst
+setup path inside the top runs from ``g_skid[4].head_data[26]`` to
+``g_skid[1].head_data[25]``, and the output, slew and capacitance misses
+are the detours of section 4.
