@@ -175,6 +175,14 @@ the ratio of its delay between the corners (about 2.2 for a small
 buffer), so bringing the top's registers onto the partitions' would open
 it. This is design review R32; no run has tried it.
 
+The final stage's clock latency report at FF
+(``report_clock_latency -include_internal_latency``) adds 303.87 ps of
+internal latency for the partitions, the slow view's
+``max_clock_tree_path``, where the fast view gives 197.10 ps, although
+the session reads each view for its own corner. The figures above and
+the flow's clock figures come from the arrivals at the pins, not from
+that report, and no flow step reads it; its FF skew is not to be used.
+
 6. Cause of the output-inverter cluster, and run T25's placement
 ================================================================
 
