@@ -335,20 +335,25 @@ specification is named.
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
    * - R32
-     - In T22's final database the partitions' registers, read as each
-       clock pin's arrival midway between early and late plus the
-       partition's own mean insertion (305.2 ps at SS, 174.9 ps at FF),
-       come 12 to 52 ps after the top registers' mean of 906.9 ps at SS
-       and 15 to 63 ps after its 514.5 ps at FF, where the tree stage aims
-       at 10 ps from the latest. A port wired straight to a partition is
-       timed from the top registers' mean, so that offset and the 5%
-       derates leave no window: on T22's routed wires ``ing_valid[3]``
-       into ``u_part3`` needs 42.5 ps from port to pin for hold at FF,
-       where setup at SS allows 62.8 ps, which its buffer and wire give as
-       about 29 ps at FF (T22's final: hold -32.0 ps at FF).
+     - The top registers' clock scales between the corners more than the
+       partitions' registers'. Flat timing of T22's final database puts
+       the partitions' register means at 871.8 to 911.5 ps at SS and
+       511.4 to 559.4 ps at FF, against the top registers' 906.9 ps and
+       514.5 ps: from 35 ps early to 5 ps late at SS, but from 3 ps early
+       to 45 ps late at FF. The top's register tree is mostly small delay
+       cells (SS to FF ratio 1.76 against the partitions' 1.62 to 1.74). A
+       port wired straight to a partition then has no window: on T22's
+       routed wires ``ing_valid[3]`` into ``u_part3`` needs 42.5 ps from
+       port to pin for hold at FF, where setup at SS allows 62.8 ps, which
+       its buffer and wire give as about 29 ps at FF (T22's final: hold
+       -32.0 ps at FF). The tree stage's target also counts the
+       partition's own mean insertion as measured alone with a BUFx2
+       driving its clock port (305.2 ps at SS), 47 ps more than the
+       partitions show inside the top.
      - serious
-     - Open. The top registers' mean is to meet the partitions' registers
-       on the routed clock wires, at both corners
+     - Open. The top's register tree is to scale as the partitions' trees
+       do, judged at both corners on the routed clock wires, with the
+       partitions' insertion taken as the top drives them
        (``runs/top_route_t24.rst``, section 5).
      - the flow's clock figures at both corners, sign-off's slack check at
        FF, flat timing's arrival by level

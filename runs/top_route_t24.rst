@@ -145,35 +145,53 @@ of net. Design review R31 covers the cause.
 The hold miss of T22's ECO and final stages lies on ``ing_valid``, which
 runs from its port through one input buffer straight to a partition pin.
 Its budgets count from the top registers' mean clock arrival, and the
-partition's timing view adds the partition's own insertion. The clock
-arrivals of T22's final database were read in one session on its SPEF,
-midway between early and late as sign-off measures the mean. They are
-listed in the table below, with the partition's own mean insertion of
-305.2 ps at SS and 174.9 ps at FF (sign-off run PS5) added.
+partition's timing view adds the partition's own insertion. The project's
+flat timing was run on T22's final netlists and SPEF with the signed-off
+partition (``make flat-timing CHECK_TOP=`` T22's folder, commit e03ca93,
+four threads). Its mean clock arrivals by level are listed in the table
+below.
 
-==============================  ==========  ==========
-Arrival (ps)                    SS          FF
-==============================  ==========  ==========
-Top registers' mean (2,985)     906.9       514.5
-Partition clock pins            613.8 to    354.5 to
-                                653.6       402.4
-Partitions' registers           919.0 to    529.4 to
-                                958.8       577.3
-Partitions after the top        12 to 52    15 to 63
-==============================  ==========  ==========
+==============================  ==============  ==============
+Mean arrival (ps)               SS              FF
+==============================  ==============  ==============
+Top registers (2,985)           906.9           514.5
+Partitions' registers (3,419    871.8 to 911.5  511.4 to 559.4
+each)
+Partitions after the top        -35.1 to +4.6   -3.1 to +44.9
+``u_part3``                     895.5           544.3
+==============================  ==============  ==============
 
-The partitions' registers therefore come 12 to 63 ps after the top's at
-both corners, where the tree stage aims at 10 ps from the latest
-partition. With the 5% derates on about 900 ps of clock at SS, the path
-from ``ing_valid[3]`` to ``u_part3`` on T22's routed wires may take at
-most 62.8 ps at SS for setup and needs at least 42.5 ps at FF for hold.
-Its buffer and wire take 30.3 ps at SS and 13.8 ps at FF, so any added
-delay that holds setup gives at most about 29 ps at FF: the window is
-closed, and the hold repair stopped there. A partition later than the top
-costs such a path its offset at FF in full and gives it back at SS only in
-the ratio of its delay between the corners (about 2.2 for a small
-buffer), so bringing the top's registers onto the partitions' would open
-it. This is design review R32; no run has tried it.
+The partitions' registers are about level with the top's at SS but up to
+45 ps late at FF: the top's register tree is mostly small delay cells and
+falls by a factor of 1.76 from SS to FF, where the partitions' clocks
+fall by 1.62 to 1.74. With the 5% derates on about 900 ps of clock at SS,
+the path from ``ing_valid[3]`` to ``u_part3`` on T22's routed wires may
+take at most 62.8 ps at SS for setup and needs at least 42.5 ps at FF for
+hold. Its buffer and wire take 30.3 ps at SS and 13.8 ps at FF, so any
+added delay that holds setup gives at most about 29 ps at FF: the window
+is closed, and the hold repair stopped there. ``u_part3`` is 11.4 ps
+early at SS and 29.8 ps late at FF.
+
+The tree stage aims the top registers' mean at the partition pins' mean
+plus the partition's own mean insertion, 305.2 ps at SS from the
+partition's final stage. That figure is measured on the partition alone,
+whose constraints drive every input, the clock port too, from a BUFx2.
+Inside the top, whose clock buffers drive the pins, the partitions'
+registers come 258.0 ps after their pins at SS (``u_part5``: 871.8 ps
+against a pin arrival of 613.8 ps), so the target is late by about 47 ps
+at SS. This is design review R32; no run has tried a fix.
+
+Flat timing's other figures on T22 are listed in the table below; it fails
+on the same paths as sign-off.
+
+==========================  ======================================  ======================================
+Figure                      SS                                      FF
+==========================  ======================================  ======================================
+Setup, func                 -399.9 ps, ``desc_data[686]``           +92.8 ps
+Hold, func                  -37.2 ps, ``reader_epoch[114]``         -23.1 ps, ``u_part3`` ``cell_event``
+Hold, shift                 -29.4 ps                                -18.8 ps
+Partitions' own hold        +27.5 ps                                +7.9 ps
+==========================  ======================================  ======================================
 
 The final stage's clock latency report at FF
 (``report_clock_latency -include_internal_latency``) adds 303.87 ps of
