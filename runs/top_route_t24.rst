@@ -307,7 +307,13 @@ lie there too, except for 113 ``M6 may not bend`` markers at the grid's
 M5 to M6 via arrays on the VDD strap south of the south row (y 7.23 um),
 whose M6 does not line up with the strap's edge, a class that TS1 found
 as well. One of the 66 shorts is VDD to a clock net at a point of that
-strap's edge where the GDS has M6 that the database has not. The worst
+strap's edge where the GDS has M6 that the database has not. Read in
+T22's final database, that strap runs from y 7.233 to 7.521 um, the M5
+straps of the south channel end at y 7.488 um inside it, and the M5 to M6
+via arrays there are sized to the overlap (y 7.234 to 7.488 um); the two
+markers at x 401.12 and 401.22 um stand at the edges of one such M5 strap
+on the M6 strap's lower edge. The GDS has not been read there, and the
+grid has not been changed. The worst
 setup path inside the top runs from ``g_skid[4].head_data[26]`` to
 ``g_skid[1].head_data[25]``, and the output, slew and capacitance misses
 are the detours of section 4.
