@@ -317,3 +317,31 @@ grid has not been changed. The worst
 setup path inside the top runs from ``g_skid[4].head_data[26]`` to
 ``g_skid[1].head_data[25]``, and the output, slew and capacitance misses
 are the detours of section 4.
+
+8. Run T25: detailed route
+==========================
+
+T25's global route went through the committed detailed-route stage
+(commit 271a082, eight threads, beside sign-off run TS4 and flat timing
+for its first rounds). The violations after each round read are listed in
+the table below with T22's.
+
+=======  ==========  ==========
+Round    T22         T25
+=======  ==========  ==========
+0        24,683      23,041
+1        9,297       7,481
+2        9,048       7,094
+3        2,039       983
+4        \-          427
+5        957         276
+6        \-          170
+7        \-          111
+=======  ==========  ==========
+
+At round 5 none of T25's violations lies on the south row's north edge or
+in the output-inverter cluster's square (T22 at round 5: 237 on the edge
+and 538 in the cluster): 204 lie in the crossbar's multiplexer spot of
+design review R28 (x 330 to 346 um, y 133 to 147 um), where T22 had 69,
+since the moved inverters now stand beside their registers in the
+crossbar, and 72 elsewhere.
