@@ -331,9 +331,9 @@ specification is named.
        inverters, piled against the crossbar region's east edge, move
        beside their registers after global placement (commit 271a082, run
        T25's placement: the densest 3 um square from 310 signal pins at 92%
-       to 88 pins at 26%). T25's detailed route, with both, has no
-       violation on the edge or in the cluster at round 5 (276 in all
-       against T22's 957).
+       to 88 pins at 26%). T25's detailed route, with both, ends with 4
+       violations after seventeen rounds (T22: 371), none on the edge or
+       in the cluster.
      - the top's detailed-route violations, sign-off's routing, DRC and
        LVS checks
    * - R32

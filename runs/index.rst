@@ -96,6 +96,7 @@ T24    mcw_top   global rt.  -29.5    -2256     -16.2     0         \-   6259   
 T24    mcw_top   route       \-       \-        \-        \-        \-   \-      top_route_t24.rst
 T25    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240    top_route_t24.rst
 T25    mcw_top   global rt.  -28.8    -2238     -14.2     0         \-   6362    top_route_t24.rst
+T25    mcw_top   route       \-       \-        \-        \-        4    \-      top_route_t24.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

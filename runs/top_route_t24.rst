@@ -337,6 +337,11 @@ Round    T22         T25
 5        957         276
 6        \-          170
 7        \-          111
+8        815         89
+10       668         27
+12       484         16
+14       383         4
+16       371         4
 =======  ==========  ==========
 
 At round 5 none of T25's violations lies on the south row's north edge or
@@ -345,3 +350,11 @@ and 538 in the cluster): 204 lie in the crossbar's multiplexer spot of
 design review R28 (x 330 to 346 um, y 133 to 147 um), where T22 had 69,
 since the moved inverters now stand beside their registers in the
 crossbar, and 72 elsewhere.
+
+The route ended after round 16 with 4 violations, in 1 h 18 min (T22:
+371 in 1 h 59 min), at 22.7 GB of peak memory. Three lie on ``net2119``
+at (267.3, 280.7) um over the north row, against VDD on M6 and M7 and
+against the M6 blockage over the partition, where T22's route had the
+same net against VDD; one is an M4 spacing to blockages at (534.2,
+158.3) um in the spine. T25 has not been through the ECO stage or
+sign-off.
