@@ -521,7 +521,9 @@ M9        vertical    one VDD and one VSS strap under every bump column, within 
 M8        horizontal  straps between the M9 pairs, stopped at the keep-out
 M7        vertical    straps landing on the partitions' M6 supply pins, shared with
                       the signal corridors, and left out over the south row where
-                      more than six partition pins lie within 0.6 um
+                      more than six partition pins lie within 0.6 um, and for
+                      3.24 um past its north edge, so that a corridor wire leaves
+                      M7 over the spine's rows
 M1 to M6  as routed   straps and rails in the top's own cell areas only
 ========  ==========  ==============================================================
 
