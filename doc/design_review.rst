@@ -351,7 +351,10 @@ specification is named.
        -32.0 ps at FF). The tree stage's target also counts the
        partition's own mean insertion as measured alone with a BUFx2
        driving its clock port (305.2 ps at SS), 47 ps more than the
-       partitions show inside the top.
+       partitions show inside the top, and the specification's lead of the
+       top's registers (60 ps ahead of the partitions' mean at SS, section
+       2.1) is missed: flat timing reads them 12.5 ps behind at SS and
+       20.5 ps ahead at FF.
      - serious
      - Open. The top's register tree is to scale as the partitions' trees
        do, judged at both corners on the routed clock wires, with the

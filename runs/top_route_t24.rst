@@ -179,7 +179,11 @@ whose constraints drive every input, the clock port too, from a BUFx2.
 Inside the top, whose clock buffers drive the pins, the partitions'
 registers come 258.0 ps after their pins at SS (``u_part5``: 871.8 ps
 against a pin arrival of 613.8 ps), so the target is late by about 47 ps
-at SS. This is design review R32; no run has tried a fix.
+at SS. The specification asks the top's registers to lead the partitions'
+mean by 60 ps at SS (section 2.1); over the eight partitions' means (894.4
+ps at SS, 535.0 ps at FF) flat timing reads the top 12.5 ps behind at SS
+and 20.5 ps ahead at FF. This is design review R32; no run has tried a
+fix.
 
 Flat timing's other figures on T22 are listed in the table below; it fails
 on the same paths as sign-off.
