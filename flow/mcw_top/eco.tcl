@@ -143,6 +143,16 @@ dict for {pin corners} $arrivals {
 }
 puts [format "eco: %d port registers delayed, %d later than the mean by more than %.1f ps" $delayed $late $skew_limit]
 
+# A delay cell changes the netlist under the parasitics, and the repair
+# below then stopped with EST-0104 (T25's ECO), so the estimates and the
+# extracted wires are read again in the same order.
+if {$delayed} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_route.spef
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the extracted wires
 # ----------------------------------------------------------------------------
