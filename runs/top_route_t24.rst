@@ -360,5 +360,13 @@ The route ended after round 16 with 4 violations, in 1 h 18 min (T22:
 at (267.3, 280.7) um over the north row, against VDD on M6 and M7 and
 against the M6 blockage over the partition, where T22's route had the
 same net against VDD; one is an M4 spacing to blockages at (534.2,
-158.3) um in the spine. T25 has not been through the ECO stage or
-sign-off.
+158.3) um in the spine.
+
+T25's ECO stage (commit 7162984) stopped with EST-0104 ("inconsistent
+parasitics state") at its first repair, one minute in: it had given one
+port register a delay cell on its clock pin, which changed the netlist
+under the placement estimates (T22's ECO had delayed none). The stage now
+makes the estimates and reads the extracted wires again after such a cell
+(commit db351fa); T25's ECO was started again with it, passed that repair
+(382 slew violations, 503 buffers) and had not ended when this record was
+written. T25 has not been read by sign-off.
