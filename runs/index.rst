@@ -97,6 +97,8 @@ T24    mcw_top   route       \-       \-        \-        \-        \-   \-     
 T25    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240    top_route_t24.rst
 T25    mcw_top   global rt.  -28.8    -2238     -14.2     0         \-   6362    top_route_t24.rst
 T25    mcw_top   route       \-       \-        \-        \-        4    \-      top_route_t24.rst
+T25    mcw_top   routed ECO  -6.0     \-        -35.5     \-        3    \-      top_route_t24.rst
+T25    mcw_top   final       -22.7    -743.5    -35.2     \-        \-   6527    top_route_t24.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

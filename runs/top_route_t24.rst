@@ -368,5 +368,30 @@ port register a delay cell on its clock pin, which changed the netlist
 under the placement estimates (T22's ECO had delayed none). The stage now
 makes the estimates and reads the extracted wires again after such a cell
 (commit db351fa); T25's ECO was started again with it, passed that repair
-(382 slew violations, 503 buffers) and had not ended when this record was
-written. T25 has not been read by sign-off.
+(382 slew violations, 503 buffers). Its steps and the final stage's
+figures are listed in the table below (eight threads).
+
+=========================================  ==========================================
+Step or figure                             Result (T25)
+=========================================  ==========================================
+Setup repair                               164 endpoints, -55.5 ps to -6.0 ps at SS
+                                           (``u_part5/ing_valid``, 3 left)
+Hold repair                                669 endpoints, 819 hold buffers, -35.5 ps
+                                           left (``u_part4/ing_valid``, R32)
+Nets routed again                          2,990 (849 reached off their access points)
+Detailed route                             8,386, 981, 627, 111, 86, 15 ... 3
+                                           violations in 1 h 1 min, 42.8 GB peak
+Final: setup at SS                         -22.7 ps (``wm_epoch[51]`` into
+                                           ``reader_epoch``; crossbar skid to skid
+                                           -22.5 ps)
+Final: hold at FF / SS                     -35.2 ps (``ing_valid[4]`` into
+                                           ``u_part4``) / -18.5 ps
+Final: slew                                57 pins over 250 ps, the worst 392.9 ps
+                                           at ``u_part7/gwm[11]``
+=========================================  ==========================================
+
+The three route violations left are one M4 spacing to blockages at
+(534.2, 152.9) um and a short of ``net16102`` with VSS and the M6 blockage
+at (584.7, 177.5) um. The ECO route's peak memory of 42.8 GB is close to
+the machine's 47 GB, so it must run alone. T25's final database has not
+been read by sign-off or flat timing.
