@@ -19,7 +19,6 @@ TOP_KEEP_REGISTERS := mcw_top_reset mcw_top_epoch
 TOP_PART_LEF  ?= $(PART)/views/mcw_part.lef
 TOP_PART_SLOW ?= $(PART)/views/mcw_part_slow.lib
 TOP_PART_FAST ?= $(PART)/views/mcw_part_fast.lib
-TOP_PART_FIGURES ?= $(PART)/final.figures
 TOP_PART_VIEWS = $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST)
 
 # ABC stops in its mapper unless the simple gates come first
@@ -56,8 +55,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.key
 
 TOP_ENV = TOP_BUILD=$(TOP) PLATFORM=$(PLATFORM) THREADS=$(THREADS) VT_LIST="$(VT_LIST)" \
           SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="" \
-          PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST) \
-          PART_FIGURES=$(TOP_PART_FIGURES)
+          PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
 $(TOP)/floorplan.key: FORCE $(TOP)/1_synth.v $(TOP_PART_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/floorplan.tcl flow/mcw_top/pdn.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
@@ -71,13 +69,13 @@ $(TOP)/place.key: FORCE $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mc
 $(TOP)/3_place.odb: $(TOP)/place.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/place.log flow/mcw_top/place.tcl
 
-$(TOP)/cts.key: FORCE $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_FIGURES) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/cts.tcl
+$(TOP)/cts.key: FORCE $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/cts.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/cts.log flow/mcw_top/cts.tcl
 
-$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_FIGURES) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/grt.tcl
+$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/grt.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.key
@@ -87,8 +85,9 @@ $(TOP)/route.key: FORCE $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_to
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 # The detailed router's result depends on its thread count, which is fixed
-# here so that the route repeats.
-TOP_ROUTE_THREADS := 12
+# here so that the route repeats. At eight threads the ECO stage's route
+# peaked at 42.8 GB (run T25).
+TOP_ROUTE_THREADS := 8
 
 $(TOP)/5_2_route.odb: $(TOP)/route.key
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/route.log flow/mcw_top/route.tcl

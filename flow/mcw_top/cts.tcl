@@ -46,8 +46,8 @@ set_propagated_clock [all_clocks]
 balance_partition_feeds core_clk $clock_delay_cell $feed_tolerance
 set partitions [lmap inst [find_instances mcw_part * 8] {$inst getName}]
 set pin_mean [expr {[tcl::mathop::+ {*}[lmap name $partitions {partition_pin_mid_arrival $name core_clk}]] / [llength $partitions]}]
-set partition_latency [partition_figure latency_slow]
-puts [format "clock: partition pins' mean %.1f ps, partition registers' mean latency %.1f ps on its own run, lead %.1f ps" \
+set partition_latency [partition_insertion]
+puts [format "clock: partition pins' mean %.1f ps, partition insertion %.1f ps in its view, lead %.1f ps" \
   $pin_mean $partition_latency $register_tree_lead]
 delay_register_tree core_clk $trunk_net $trunk_x $spine_middle_dbu $register_roots $clock_delay_cell \
   [expr {$pin_mean + $partition_latency - $register_tree_lead}] $root_tolerance

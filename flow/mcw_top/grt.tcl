@@ -65,7 +65,7 @@ set register_mean [predicted_register_mean $::leaf_times $::leaf_delays $delay_c
 set partitions [lmap inst [find_instances mcw_part * 8] {$inst getName}]
 set pin_arrivals [lmap name $partitions {partition_pin_arrival $name core_clk}]
 set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
-set partition_latency [partition_figure latency_slow]
+set partition_latency [partition_insertion]
 set pin_target [expr {max($latest_pin, $register_mean + $register_tree_lead - $partition_latency)}]
 puts [format "clock: pins %.1f to %.1f ps, registers' mean %.1f ps, pin target %.1f ps" \
   [tcl::mathfunc::min {*}$pin_arrivals] $latest_pin $register_mean $pin_target]

@@ -163,8 +163,28 @@ proc crowded_straps {} {
 # that the M5 straps cross the rails of the rows next to a partition. With
 # equal halos the straps ended on those rails, and the spine's first VSS
 # rail had 4 via stacks to M5 where its neighbours had 98 (run TS1).
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcw_part -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+#
+# On the die's outer edges the halo is a quarter of a row. With half a row
+# the M5 straps of the south channel ended 33 nm inside its last VDD M6
+# strap, and those of the north channel began inside its first VSS M6
+# strap, so the clipped via arrays there left M6 notches that the rule deck
+# reads as bends (M6.AUX.3, 113 markers in run TS4).
+set south_partitions {}
+set north_partitions {}
+foreach inst [find_instances mcw_part * 8] {
+  if {[[$inst getBBox] yMax] > [dbu $spine_middle]} {
+    lappend north_partitions [$inst getName]
+  } else {
+    lappend south_partitions [$inst getName]
+  }
+}
+define_pdn_grid -name partitions_north -voltage_domains CORE -macro -instances $north_partitions \
+  -halo {0.54 0.54 0.54 0.27}
+define_pdn_grid -name partitions_south -voltage_domains CORE -macro -instances $south_partitions \
+  -halo {0.54 0.27 0.54 0.54}
+foreach grid {partitions_north partitions_south} {
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 

@@ -111,13 +111,13 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 25
 
-# The top's registers lead the partitions' registers by this much. In run
-# T5 the worst paths into the partitions (ingress of the south row, the
-# register bus) missed by up to 113 ps, and the worst out of them (the far
-# partition's descriptor into its skid buffer) kept 10 ps; a lead of half
-# the difference leaves both sides the same slack. Hold into the
-# partitions kept 38 ps or more at FF, where the lead counts about 0.6.
-set register_tree_lead     60.0
+# The top's registers lead the partitions' registers by this much at SS.
+# On T25's final database the worst path into the partitions missed setup
+# by 14.1 ps (the watermark broadcast into u_part7) and the worst out of
+# them by 6.5 ps (u_part7's descriptor into its skid buffer), with the top's
+# registers 6.1 ps behind the partitions' mean. Half the difference puts
+# the two level.
+set register_tree_lead     0.0
 
 # A register farther than this from its leaf cell gets a clock buffer of its
 # own, which keeps the clock slew within 60 ps at TT. The buffer hangs
@@ -126,15 +126,15 @@ set clock_local_distance   30.0
 set clock_local_buffer     BUFx4_ASAP7_75t_L
 
 # Balance on the global routes: leaves within this tolerance of the target,
-# a high percentile of the leaves' mean arrivals, and delay cells of 27 ps
-# at SS. A leaf is delayed no further than its registers' launched paths
-# allow with the margin kept. The delay cell reads 25 to 27 ps on T16's
-# global routes (the root chain, without derating); counted at 20 ps, each
-# chain of three or more overshot its target by a cell or more.
+# a high percentile of the leaves' mean arrivals, and delay cells of 19 ps
+# at SS (the library's figure at 20 ps of input slew and 1 fF, which put the
+# earlier RVT cell at 29.9 ps where its routed chains read 25 to 28.7 ps).
+# A leaf is delayed no further than its registers' launched paths allow
+# with the margin kept.
 set leaf_tolerance         10.0
 set leaf_percentile        90.0
 set leaf_launch_margin     20.0
-set delay_cell_ps          27.0
+set delay_cell_ps          19.0
 
 # The core clock's period, and the delay cell that the routed stage puts on
 # the clock pin of an early port register
@@ -150,21 +150,37 @@ set hold_margin        10
 # and the feeds chase each other upwards. The registers' mean is brought
 # within 10 ps of the latest feed plus the partition's own mean insertion
 # delay.
+#
+# The delay cell is an SLVT one, whose delay falls from SS to FF by about
+# the same factor as the buffered wires and the partitions' own trees. The
+# RVT cell fell by 2.0 to 2.1 on T25's routed wires against 1.6 to 1.75,
+# so the top's registers, behind twelve of them, came 6 ps after the
+# partitions' mean at SS but 30 ps before it at FF (design review R32).
 set feed_buffer        BUFx12_ASAP7_75t_L
 set feed_step          100.0
-set clock_delay_cell   BUFx2_ASAP7_75t_R
+set clock_delay_cell   BUFx2_ASAP7_75t_SL
 set feed_tolerance     20.0
 set root_tolerance     10.0
 
-# A figure of the partition's final stage, such as its mean clock latency
-proc partition_figure {name} {
-  set handle [open $::env(PART_FIGURES)]
+# The partition's insertion delay at SS as its timing view gives it, midway
+# between the earliest and the latest register. The partition's own final
+# figure (305 ps) counts the driving cell that its constraints put on the
+# clock port, 47 ps more than inside the top (design review R32).
+proc partition_insertion {} {
+  set handle [open $::env(PART_LIB_SLOW)]
   set text [read $handle]
   close $handle
-  if {![regexp -line "^$name\\s+(\\S+)" $text -> value]} {
-    error "no $name in $::env(PART_FIGURES)"
+  set start [string first {pin("core_clk")} $text]
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    if {$start < 0 || $at < 0 ||
+        ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      error "no $kind on core_clk in $::env(PART_LIB_SLOW)"
+    }
+    lappend times $value
   }
-  return $value
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
 # ----------------------------------------------------------------------------
