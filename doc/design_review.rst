@@ -356,9 +356,29 @@ specification is named.
        2.1) is missed: flat timing reads them 12.5 ps behind at SS and
        20.5 ps ahead at FF.
      - serious
-     - Open. The top's register tree is to scale as the partitions' trees
-       do, judged at both corners on the routed clock wires, with the
-       partitions' insertion taken as the top drives them
-       (``runs/top_route_t24.rst``, section 5).
-     - the flow's clock figures at both corners, sign-off's slack check at
+     - The tree's delay cells are SLVT buffers (BUFx2), which fall from SS
+       to FF by about 1.6 as the buffered wires and the partitions' trees
+       do, where the RVT cells fell by 2.0 to 2.1 on T25's routed wires.
+       The target takes the partition's insertion from its timing view
+       (258.8 ps at SS, midway between its earliest and latest register),
+       and the lead, derived again from T25's worst paths into and out of
+       the partitions (-14.1 and -6.5 ps with the top 6.1 ps behind), is 0
+       (commit 2d526d4, ``runs/top_route_t26.rst``).
+     - run T26's clock figures at both corners, sign-off's slack check at
        FF, flat timing's arrival by level
+   * - R33
+     - The M5 straps of the south channel end 33 nm inside the channel's
+       last VDD M6 strap (y 7.233 to 7.521 um), since the grid's halo
+       around the partitions stops them 0.612 um short of the south row,
+       and the via arrays there are sized to the overlap. Their M6 does
+       not line up with the strap's edge: 113 ``M6 may not bend`` markers
+       in TS4 (also in TS1) and one LVS short to a clock wire there. In
+       the north channel the VSS M5 straps begin inside its first VSS M6
+       strap.
+     - minor
+     - On the die's outer edges the grid's halo is 0.27 um, so the M5
+       straps cross those M6 straps whole (commit 2d526d4): on T26's
+       floorplan no M5 strap ends inside an M6 strap of its net, 125 more
+       VSS via arrays join the north channel, and nothing else in the grid
+       changed (``runs/top_route_t26.rst``, section 1).
+     - sign-off's DRC and LVS checks on run T26

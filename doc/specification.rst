@@ -63,17 +63,28 @@ lie mostly on M2 and M3, and they are kept short instead.
 
 The tree is balanced twice. After placement it is balanced on estimated
 wires: the feeds are delayed to the latest partition pin, and the register
-tree to the partitions' registers less a lead. On the global routes it is
-balanced again, because the routed wires rose unevenly (run T9c): early
-leaves get delay cells up to the 90th percentile of the leaves' mean
-arrivals, the feeds are delayed to the pin arrival that the lead asks, and
-the register tree is delayed behind them where the pins are already later.
-The routed stage then delays any port register that is still early by more
-than 80% of the port skew limit.
+tree to the partitions' registers, whose arrival is the pins' mean plus the
+partition's insertion delay as its timing view gives it (midway between its
+earliest and latest register). On the global routes it is balanced again,
+because the routed wires rose unevenly (run T9c): early leaves get delay
+cells up to the 90th percentile of the leaves' mean arrivals, the feeds are
+delayed to the pin arrival that the registers' mean asks, and the register
+tree is delayed behind them where the pins are already later. The routed
+stage then delays any port register that is still early by more than 80% of
+the port skew limit.
+
+Every delay cell of the tree is an SLVT buffer (BUFx2), whose delay falls
+from SS to FF by about the same factor (1.6) as the buffered wires and the
+partitions' own trees. With RVT delay cells, which fall by 2.0 to 2.1, the
+registers and partitions that were level at SS came apart by up to 45 ps
+at FF (design review R32).
 
 The figures that the tree must reach are listed in the table below. The
-lead of the top's registers is half the difference between the worst paths
-into and out of the partitions in run T5, and the port skew target leaves
+top's registers are level with the partitions' registers, because on run
+T25's final database, in the flow's timing, the worst path into the partitions missed setup by
+14.1 ps and the worst path out of them by 6.5 ps with the top's registers
+6.1 ps behind, and half the difference puts the two level. The same
+rule gave a lead of 60 ps on run T5's database. The port skew target leaves
 a fifth of the limit for the detailed route.
 
 =================================================  ==================================
@@ -83,13 +94,13 @@ Port skew, every port register from the mean       at most 37.7 ps on the global
                                                    routes, at most 47.2 ps at sign-off
                                                    at SS, TT and FF
 Clock slew at every register                       at most 60 ps at TT
-Lead of the top's registers' mean arrival          60 ps, within 10 ps, at SS
-over the partitions' registers' mean
+Top's registers' mean arrival against the          level, within 10 ps, at SS and
+partitions' registers' mean                        at FF
 Partition clock pins                               within 20 ps of each other at SS
 Insertion delay of the top's registers             at most 1,000 ps at SS and 600 ps
-                                                   at FF (the partitions' own 306 ps
-                                                   and 176 ps included in their pins'
-                                                   targets)
+                                                   at FF (the partitions' own 259 ps
+                                                   and 163 ps from their timing views
+                                                   included in their pins' targets)
 =================================================  ==================================
 
 ``mgmt_clk`` is asynchronous and reaches only the management side of the
@@ -530,7 +541,9 @@ M1 to M6  as routed   straps and rails in the top's own cell areas only
 Each bump is given to sign-off as feed points on its own net's M9 strap
 under its pad. The top's straps stop 0.54 um from a partition, half a row
 inside the rows' own 1.08 um halo, so that they cross the rails of the rows
-next to it. The partition's own IR run is fed at the M7 landings of its
+next to it. On the die's outer edges (south of the south row and north of
+the north row) they stop 0.27 um from it, where the M5 straps cross the
+channel's last M6 strap whole instead of ending inside it. The partition's own IR run is fed at the M7 landings of its
 position with the fewest of them, which the top's grid script writes. The partition's grid runs rails on M1 and M2 and straps up to
 M6, with extra straps over the control column's regfiles. Hot spots are
 expected beside the keep-out, over those regfiles and over the cell banks.
