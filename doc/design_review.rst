@@ -382,3 +382,16 @@ specification is named.
        VSS via arrays join the north channel, and nothing else in the grid
        changed (``runs/top_route_t26.rst``, section 1).
      - sign-off's DRC and LVS checks on run T26
+   * - R34
+     - The top's grid runs 21 VSS M6 straps across the whole north row,
+       where the mirrored partitions' VSS M6 pins fall on the top's strap
+       pattern, and covers the pins' gaps beside the partitions' M6 wires
+       (36 ``M6.S.1`` markers in TS4 and TS5). One M5 strap of each net and
+       the channels' M6 straps beside it reach up to 0.46 um into two
+       partitions.
+     - minor
+     - The grid's second build has M5 and M6 blocks over the partitions:
+       on trial T28's floorplan no top M5 or M6 shape lies inside a
+       partition and the landings are unchanged
+       (``runs/top_route_t26.rst``, section 4).
+     - sign-off's DRC check on the next routed run

@@ -102,3 +102,131 @@ The changes below were made together (commit 2d526d4).
 At FF, hold into the partitions (``ing_valid``, 34.4 ps short at
 ``u_part4``) and out of them (``u_part1/desc_data`` into its skid buffer,
 +27.8 ps) in T25 bound how far the partitions and the top may part.
+
+3. Sign-off run TS5 and flat timing on T25's final database
+===========================================================
+
+T25's final database (commit db351fa) was streamed to GDS as the committed
+rule does and read by sign-off run TS5 (every check but the function
+checks, ``-D top_build`` on T25's folder, six jobs) and by the project's
+flat timing (``make flat-timing``, four threads). The results are listed
+in the table below against TS4 on T22.
+
+===============  ==========================================  ==========================================
+Check            TS4 (T22 final)                             TS5 (T25 final)
+===============  ==========================================  ==========================================
+setup, SS        -45.8 ps in the crossbar, -387.9 ps output  -22.5 ps, skid to skid in the crossbar,
+                                                             83 endpoints; no output misses
+hold, FF         -28.9 ps, ``ing_valid``                     -34.1 ps, ``ing_valid[4]`` into
+                                                             ``u_part4``, 41 endpoints
+hold, SS         -26.6 ps, watermark inputs                  -19.4 ps, ``wm_epoch[9]``, 12 endpoints
+electrical       83 slew pins, 3 capacitance                 57 slew pins at SS (worst 392.9 ps,
+                                                             ``u_part7/gwm[11]``), none over capacitance
+lvs              66 shorts                                   1 short (VSS to ``net16102``, the ECO
+                                                             route's last violation)
+drc              249 markers in 11 classes                   149 markers in 2 classes: 113
+                                                             ``M6.AUX.3`` (section 1), 36 ``M6.S.1``
+                                                             (section 4)
+routing          457 violations in 30 rule items             3 in 2 rule items: one M4 spacing at
+                                                             (534.2, 152.9) um, ``net16102`` shorted
+                                                             to VSS on M6 at (584.8, 177.6) um over
+                                                             ``u_part3``
+ir               1.27%, estimate                             1.275% VDD, 1.270% VSS, estimate
+goals            fail: the bench's figures, not run          fail: the bench's figures, not run
+===============  ==========================================  ==========================================
+
+Every other check that TS5 ran passed: placement, grid, power, parasitics,
+corners, clocks, SDC, constraints, exceptions, macros, size, RTL,
+structure, equivalence, gate simulation, crossings and levels. The verdict
+is SIGNOFF FAIL, from the goals check alone; the rest is open.
+
+The setup miss lies inside the crossbar, from ``g_skid[4].head_data[25]``
+to ``g_skid[7].head_data[27]``. The two hold misses are the ones that
+section 2 traces to the clock. The watermark inputs' hold at SS needs
+about 90 ps of path, because the 5% derates act on some 900 ps of clock to
+both the reference register and the capturing one. At ``wm_epoch[51]`` the hold
+repair's BUFx2 drives the 123 um wire over the south row at 251 ps of
+slew, and the spine repeater behind it takes 199.5 ps, which makes the
+setup miss there as well (TS5's setup report at SS). The 57 slew
+pins lie on 33 nets, read in T25's final database:
+
+* 14 wires from a port's BUFx2 to its spine repeater over the south row,
+  122 to 126 um long, at 251 to 309 ps;
+* 11 wires from a hold buffer (BUFx2) beside such a port buffer to the
+  repeater, 117 to 139 um long, at 294 to 383 ps;
+* 6 watermark broadcast wires to ``u_part7``'s pins on its south edge,
+  each 144 to 146 um along the south channel from a BUFx16f, at 260 to
+  393 ps;
+* 2 others from a BUFx16f and a BUFx12f, 244 and 168 um routed, at 263
+  and 251 ps.
+
+The repair of the ECO stage did not act on them: it times a net that it
+changes by its placement estimate, and these nets' drivers and wires stayed
+as they were from the stage before to the final (392.9 ps at
+``u_part7/gwm[11]`` in both).
+
+Flat timing of T25 (``build/flat_timing/t25``) is listed in the table
+below. Its means by level show the partitions 7.0 ps ahead of the top's
+registers at SS and 23.6 ps behind them at FF, with ``u_part4`` 50.4 ps
+behind at FF.
+
+==========================  ===========================================  ===========================================
+Figure                      SS                                           FF
+==========================  ===========================================  ===========================================
+Setup, func                 -93.9 ps, ``u_part7`` ``gwm_register[2]``   +149.5 ps
+Hold, func                  -25.8 ps, ``reader_epoch[9]``                -17.6 ps, ``u_part4`` ``cell_event``
+Hold, shift                 -16.7 ps                                     -14.3 ps
+Partitions' own hold        +27.5 ps                                     +7.9 ps
+Top registers' mean         910.0 ps                                     517.1 ps
+Partitions' means           884.9 to 916.4 ps                            524.1 to 567.5 ps
+==========================  ===========================================  ===========================================
+
+The flat setup miss at ``u_part7`` is the slow watermark wire above: the
+partition's timing view gives its inputs' setup as a single figure, not
+by slew, so sign-off, timed by the view, reads that path 80 ps better than
+flat timing does.
+
+The top's virus IR map of TS5 (``make ir-map-top`` on TS5's results) has
+its worst squares over the partitions' middles, where the top's M7 straps
+are farthest from the bumps: VDD 1.275% at (643.6, 65.4) um over
+``u_part7``, VSS 1.270% at (95.4, 65.0) um over ``u_part4``. The
+specification's hot-spot threshold at the top, half of its 2.0% share, is
+1.0%; nine of the ten worst VDD squares and six of the ten worst VSS
+squares exceed it. The top is not closed, so no hot-spot ECO was made on
+it.
+
+4. The top's M5 and M6 straps over the partitions
+=================================================
+
+TS5 and TS4 report the same 36 ``M6.S.1`` markers, all inside the north
+row's partitions. Read in T25's GDS at one of them (x 58.4 to 72.9 um, y
+185.02 um), a VSS M6 strap of the top runs from x 1.32 to 737.75 um at y
+185.049 to 185.337 um, over ``u_part0`` to ``u_part3``, and an M6 wire of
+the partition runs 29 nm below it. The grids of T25's and T26's floorplans
+hold 21 such straps, one every 5.4 um across the north row, where the
+mirrored partitions' own VSS M6 pins fall on the top's VSS strap pattern,
+and pdngen did not cut them at the partitions. The partition's pin has
+gaps where its M6 wires pass, and the top's strap covers them. One M5 strap
+of each net also runs 0.15 to 0.46 um inside the east edge of ``u_part1``
+and ``u_part5``, and the channels' M6 straps beside it reach 0.27 um into
+those partitions.
+
+The grid script now puts an M5 and an M6 block over each partition for its
+second build and takes them away with the corridor blocks (commit given in
+section 5). Its floorplan (trial T28, floorplan stage only) was read with
+the same script as in section 1; the table below compares the grids.
+
+==============================================  ===============  ===============
+Grid figure                                     T26 floorplan    T28 floorplan
+==============================================  ===============  ===============
+Top M5 and M6 shapes inside a partition         193              0
+M5 to M6 via arrays inside a partition          84               0
+M6 to M7 via arrays inside the north row        7,980            5,250
+M7 landings on each partition's M6 pins         966 to 1,344     unchanged
+M5 strap ends inside an M6 strap of its net     0                0
+Bump and partition feed points                  \-               unchanged
+==============================================  ===============  ===============
+
+The M6 to M7 via arrays that went stood on the top's own M6 straps at the
+places of the landings, which count each place once, so each landing keeps
+its via. DRC, LVS and IR have not read a layout with this grid.

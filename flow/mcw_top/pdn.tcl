@@ -197,9 +197,25 @@ foreach strap [crowded_straps] {
   lassign $strap x0 x1 y1
   lappend corridor_blocks [odb::dbObstruction_create $block $m7 $x0 [[$block getDieArea] yMin] $x1 $y1]
 }
+
+# The top's M5 and M6 straps stay off the partitions. Over the mirrored
+# north row the VSS M6 straps fall on the partitions' own VSS M6 pins, and
+# the first build ran 21 of them across the whole row, over the gaps of
+# those pins where the partition's M6 wires pass 29 nm away (M6.S.1, 36
+# markers in runs TS4 and TS5). One M5 strap of each net also ran 0.15 to
+# 0.46 um inside the east edge of each row's second partition. Blocks over
+# each partition, taken away with the corridor blocks, keep them out.
+set partition_blocks {}
+foreach inst [find_instances mcw_part * 8] {
+  set box [$inst getBBox]
+  foreach layer_name {M5 M6} {
+    lappend partition_blocks [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen -ripup
 pdngen
-foreach obstruction $corridor_blocks {
+foreach obstruction [concat $corridor_blocks $partition_blocks] {
   odb::dbObstruction_destroy $obstruction
 }
 puts "pdn: [llength $corridor_blocks] crowded M7 straps left out over the south row"
