@@ -99,6 +99,9 @@ T25    mcw_top   global rt.  -28.8    -2238     -14.2     0         \-   6362   
 T25    mcw_top   route       \-       \-        \-        \-        4    \-      top_route_t24.rst
 T25    mcw_top   routed ECO  -6.0     \-        -35.5     \-        3    \-      top_route_t24.rst
 T25    mcw_top   final       -22.7    -743.5    -35.2     \-        \-   6527    top_route_t24.rst
+TS5    mcw_top   sign-off    -22.5    -717.4    -34.1     \-        149  6527    top_route_t26.rst
+T26    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240    top_route_t26.rst
+T26    mcw_top   global rt.  -28.4    -2387     -20.2     0         \-   6366    top_route_t26.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
