@@ -230,3 +230,34 @@ Bump and partition feed points                  \-               unchanged
 The M6 to M7 via arrays that went stood on the top's own M6 straps at the
 places of the landings, which count each place once, so each landing keeps
 its via. DRC, LVS and IR have not read a layout with this grid.
+
+5. Trial T27: strong port buffers under the south row's wires
+=============================================================
+
+Trial T27 ran T28's floorplan (section 4) through placement, the tree and
+global routing (six threads) with a change to the placement script: the
+buffer of each input port that has a spine repeater is a BUFx6f, and the
+wire from it to the repeater is kept from repair (``set_dont_touch``), so
+that hold buffers go ahead of the port buffer or behind the repeater. Its
+global-route stage is compared with T26's in the table below.
+
+==============================  ===============  ===============
+Figure (global-route stage)     T26              T27
+==============================  ===============  ===============
+Setup at SS                     -28.4 ps         -44.0 ps
+Hold at SS / FF                 -18.7 / -20.2    -20.5 / -18.5
+Slew pins over 250 ps           10               5
+Spine repeaters' inputs among   4                0
+them
+Cells                           44,593           45,144
+Cell area                       6,366 um2        6,446 um2
+Overflow                        0                0
+==============================  ===============  ===============
+
+The spine repeaters' inputs leave the slew list. T27's worst setup path is
+a single register-bus path into ``u_part4`` (``command_addr[7]``); its next
+is within 1.1 ps of T26's worst. The watermark inputs still miss hold at
+the global route in both (``wm_epoch`` into ``reader_epoch``, -20.5 ps at
+SS in T27), as the stage repairs hold on placement estimates before its
+second route. The change is committed with this record for the next
+routed run; T27 was not routed.

@@ -149,6 +149,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set spine_repeater   BUFx4f_ASAP7_75t_R
 set spine_repeater_y [expr {$spine_bottom + $partition_row_halo_y}]
 set spine_repeaters  0
+
+# An input's buffer drives the 123 um wire over the south row alone, since
+# no cell can stand over the partition. As a BUFx2 it gave that wire up to
+# 309 ps of slew, and the hold repair put its BUFx2 cells on the same wire,
+# up to 383 ps of slew and 200 ps in the repeater after it (T25's final,
+# wm_epoch[51]). The buffer is therefore a BUFx6f and the wire is kept from
+# the repair, so that hold buffers go ahead of the port buffer or behind the
+# repeater.
+set port_input_driver BUFx6f_ASAP7_75t_R
 foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
   set bterm [$block findBTerm [get_full_name $port]]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -167,6 +176,8 @@ foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
     insert_buffer -buffer_cell $spine_repeater -net [$net getName] \
       -location [list [microns $port_x] $spine_repeater_y] \
       -buffer_name spine_repeater_$spine_repeaters -net_name spine_net_$spine_repeaters
+    replace_cell [$buffer getName] $port_input_driver
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
   } else {
     set net [[$buffer findITerm A] getNet]
     insert_buffer -buffer_cell $spine_repeater -net [$net getName] -load_pins [list [$buffer getName]/A] \
