@@ -102,6 +102,8 @@ T25    mcw_top   final       -22.7    -743.5    -35.2     \-        \-   6527   
 TS5    mcw_top   sign-off    -22.5    -717.4    -34.1     \-        149  6527    top_route_t26.rst
 T26    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240    top_route_t26.rst
 T26    mcw_top   global rt.  -28.4    -2387     -20.2     0         \-   6366    top_route_t26.rst
+T28    mcw_top   floorplan   \-       \-        \-        \-        \-   \-      top_route_t26.rst
+T27    mcw_top   global rt.  -44.0    -2466     -18.5     0         \-   6446    top_route_t26.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
