@@ -395,3 +395,16 @@ specification is named.
        partition and the landings are unchanged
        (``runs/top_route_t26.rst``, section 4).
      - sign-off's DRC check on the next routed run
+   * - R35
+     - An input port under a spine repeater has its buffer below the south
+       row and its repeater above it, and nothing can stand between them.
+       A BUFx2 there drove the 123 um wire at up to 309 ps of slew, and the
+       hold repair put further BUFx2 cells on the same wire (up to 383 ps),
+       where the repeater behind one took 199.5 ps and ``wm_epoch[51]``
+       missed setup (TS5 on T25).
+     - minor
+     - The port buffer is a BUFx6f and its wire is kept from repair, so
+       hold buffers go ahead of it or behind the repeater (commit c5dba65;
+       trial T27's global route: no repeater input over the slew limit,
+       ``runs/top_route_t26.rst``, section 5).
+     - sign-off's electrical and slack checks on the next routed run

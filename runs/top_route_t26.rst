@@ -261,3 +261,35 @@ the global route in both (``wm_epoch`` into ``reader_epoch``, -20.5 ps at
 SS in T27), as the stage repairs hold on placement estimates before its
 second route. The change is committed with this record for the next
 routed run; T27 was not routed.
+
+6. Run T26
+==========
+
+T26 is the committed flow at commit 2d526d4 from the floorplan on (eight
+threads at every stage), with T25's synthesis. Its placement equals T25's
+(the grid change does not reach the rows). The stages' figures are listed
+in the table below against T25's.
+
+=======================================  =====================  =====================
+Figure                                   T25                    T26
+=======================================  =====================  =====================
+Tree stage: delay cells, feeds / root    53 / 12, RVT           61 / 17, SLVT
+Tree stage: registers' mean, SS / FF     889.3 / 510.0 ps       842.0 / 516.6 ps
+Tree stage: setup SS, hold SS / FF       -62.7, +11.6 / -18.5   -45.7, +21.6 / +7.6
+Global route: leaf delay cells           82                     130
+Global route: registers' mean, SS / FF   891.2 / 500.0 ps       853.8 / 514.0 ps
+Global route: setup SS, hold SS / FF     -28.8, -11.8 / -14.2   -28.4, -18.7 / -20.2
+Global route overflow                    0                      0
+Detailed route: rounds, violations       17, 4                  15, 0
+Detailed route: time, peak memory        1 h 18 min, 22.7 GB    1 h 23 min, 20.4 GB
+ECO: setup before repair                 -55.5 ps               -62.2 ps
+ECO: hold buffers                        819                    434
+ECO: nets routed again                   2,990                  2,031
+=======================================  =====================  =====================
+
+The registers' mean now falls from SS to FF by 1.63 to 1.66, where T25's
+fell by 1.74 to 1.78. The tree stage's hold at FF rose from -18.5 to
++7.6 ps. At the global route the worst hold lies on the watermark inputs
+in both runs (section 3). T26's detailed route reached no violation in
+fifteen rounds: 23,114 / 7,529 / 7,363 / 1,073 / 395 / 281 / 236 / 222 /
+157 / 134 / 68 / 54 / 13 / 13 / 0.
