@@ -210,10 +210,11 @@ which ``mgmt_rst_n`` is high, and the register master must hold it low while
 again before ingress is enabled, because the macros keep their contents.
 
 The block's own tree sets the insertion delay that the chip's tree must
-allow for. On the top's final database (layout metrics of run TS1) the mean
-``core_clk`` arrival at the top's registers is 1,019.9 ps at SS and 627.7 ps
-at FF, with a skew of 172.5 and 128.8 ps. The mean ``mgmt_clk`` arrival is
-89.2 ps at SS and 49.7 ps at FF.
+allow for. On the top's final database of run T26, which is not signed off,
+the mean ``core_clk`` arrival at the top's registers is 851.6 ps at SS and
+518.8 ps at FF, with a skew of 75.9 and 68.3 ps, and the partitions'
+registers' means lie within 20 ps of it at both corners (flat timing). The
+mean ``mgmt_clk`` arrival is 92.6 ps at SS and 51.9 ps at FF.
 
 5. Port timing
 ==============

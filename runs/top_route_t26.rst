@@ -293,3 +293,62 @@ fell by 1.74 to 1.78. The tree stage's hold at FF rose from -18.5 to
 in both runs (section 3). T26's detailed route reached no violation in
 fifteen rounds: 23,114 / 7,529 / 7,363 / 1,073 / 395 / 281 / 236 / 222 /
 157 / 134 / 68 / 54 / 13 / 13 / 0.
+
+The ECO stage (commit 2d526d4's, unchanged since db351fa) and the final
+stage followed. Their figures, by the flow's own timing with the SPEF of
+each corner, are listed in the table below against T25's.
+
+=======================================  =====================  =====================
+Figure                                   T25                    T26
+=======================================  =====================  =====================
+ECO route: rounds, violations            14, 3                  10, 0
+ECO route: time, peak memory             1 h 1 min, 42.8 GB     1 h 2 min, 38.2 GB
+Final: setup at SS                       -22.7 ps               -20.8 ps
+Final: worst setup path                  wm_epoch[51] into      skid to skid in the
+                                         ``reader_epoch``       crossbar
+Final: hold at SS / FF                   -18.5 / -35.2 ps       -7.5 / -14.3 ps
+Final: worst hold path at FF             ``ing_valid[4]`` into  ``wm_epoch[13]`` into
+                                         ``u_part4``            ``reader_epoch``
+Final: slew pins over 250 ps             57 (worst 392.9 ps)    38 (worst 327.3 ps)
+Final: registers' mean, SS / FF          910.0 / 517.1 ps       851.6 / 518.8 ps
+Final: cell area                         6,526.5 um2            6,480.8 um2
+=======================================  =====================  =====================
+
+The ECO route went 8,076 / 906 / 608 / 103 / 43 / 5 / 5 / 3 / 3 / 0. The
+hold misses on ``ing_valid`` are gone; what misses hold now are the
+watermark inputs, which design review R35 addresses, and setup misses
+only between skid buffers in the crossbar.
+
+7. The clock at both corners on T26's final database
+====================================================
+
+T26's final database was read as in section 2. The table below compares
+the delay cells and the two branches from the trunk's end.
+
+========================================  =====================  =====================
+Figure (final database)                   T25                    T26
+========================================  =====================  =====================
+Delay cells                               156 RVT, 1 HB1xp67     221 SLVT
+Delay cell, mean SS / FF                  31.6 / 16.0 ps (1.97)  19.2 / 11.3 ps (1.70)
+Trunk's end, SS / FF                      222.6 / 143.7 ps       214.3 / 136.7 ps
+Top's registers from there                687.3 / 373.4 (1.84)   637.3 / 382.2 (1.67)
+Partition pins from there (mean)          422.5 / 239.9 (1.76)   372.1 / 230.7 (1.61)
+========================================  =====================  =====================
+
+The project's flat timing (``make flat-timing`` on T26's folder, four
+threads) gives the means by level in the table below. The top's registers
+now lie within 10 ps of the partitions' mean at both corners, as the
+specification asks (section 2.1).
+
+================================  =====================  =====================
+Mean arrival (ps)                 T25, SS / FF           T26, SS / FF
+================================  =====================  =====================
+Top's registers                   910.0 / 517.1          851.6 / 518.8
+Partitions' registers             884.9-916.4 /          832.1-852.6 /
+                                  524.1-567.5            511.0-538.8
+Partitions' mean                  903.0 / 540.7          844.2 / 524.5
+Top after the partitions' mean    +7.0 / -23.6           +7.4 / -5.7
+Widest partition from the top     -25.1 / +50.4          -19.5 / +20.0
+                                  (``u_part5`` /         (``u_part3`` /
+                                  ``u_part4``)           ``u_part4``)
+================================  =====================  =====================
