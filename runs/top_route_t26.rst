@@ -352,3 +352,18 @@ Widest partition from the top     -25.1 / +50.4          -19.5 / +20.0
                                   (``u_part5`` /         (``u_part3`` /
                                   ``u_part4``)           ``u_part4``)
 ================================  =====================  =====================
+
+Flat timing's other figures on T26 are listed in the table below.
+
+==========================  ==========================================  ==========================================
+Figure                      SS                                          FF
+==========================  ==========================================  ==========================================
+Setup, func                 -77.0 ps, ``u_part7`` ``gwm_register[1]``   +170.2 ps
+Hold, func                  -18.4 ps, ``reader_epoch[4]``                -13.1 ps, ``reader_epoch[13]``
+Hold, shift                 -10.6 ps                                     -7.4 ps
+Partitions' own hold        +27.5 ps                                     +7.9 ps
+==========================  ==========================================  ==========================================
+
+The setup miss is the watermark wire to ``u_part7`` along the south
+channel (section 3), at 327 ps of slew in T26. Every hold miss lies on the
+watermark inputs (design review R35); no path into a partition misses.
