@@ -367,3 +367,35 @@ Partitions' own hold        +27.5 ps                                     +7.9 ps
 The setup miss is the watermark wire to ``u_part7`` along the south
 channel (section 3), at 327 ps of slew in T26. Every hold miss lies on the
 watermark inputs (design review R35); no path into a partition misses.
+
+8. Sign-off run TS6 on T26's final database
+===========================================
+
+T26's final database (commit 2d526d4) was streamed to GDS by the committed
+rule and read by sign-off run TS6 with the same checks and settings as TS5.
+The results are listed in the table below.
+
+===============  ==========================================  ==========================================
+Check            TS5 (T25 final)                             TS6 (T26 final)
+===============  ==========================================  ==========================================
+setup, SS        -22.5 ps, skid to skid, 83 endpoints        -20.8 ps, skid to skid, 39 endpoints
+hold, FF         -34.1 ps, ``ing_valid[4]``, 41 endpoints    -17.7 ps, ``wm_epoch[13]``, 37 endpoints
+hold, SS         -19.4 ps, ``wm_epoch[9]``, 12 endpoints     -12.3 ps, ``wm_epoch[4]``, 4 endpoints
+electrical       57 slew pins at SS (worst 392.9 ps)         38 slew pins at SS (worst 327.3 ps,
+                                                             ``u_part7/gwm[1]``)
+lvs              1 short                                     1 short
+drc              113 ``M6.AUX.3``, 36 ``M6.S.1``             11 ``M6.AUX.3``, 36 ``M6.S.1``
+ir               1.275% VDD, 1.270% VSS, estimate            1.275% VDD, 1.269% VSS, estimate
+===============  ==========================================  ==========================================
+
+No path into a partition misses hold any more; every hold miss at every
+corner lies on the watermark inputs (R35). The 113 ``M6 may not bend``
+markers of the south channel are gone (R33). The 11 left lie in the north
+row on the top's VSS M6 straps (y 190.45 and 201.25 um), and the 36
+``M6.S.1`` markers are those of section 4 (R34); both go with the grid of
+commit 3904771, which T26 does not have. The LVS short joins VSS with the
+nets of ``u_part1/ing_data[85]`` (``net1318``), ``u_part2/ing_data[85]``
+(``net1601``) and ``u_part1/scan_en``. TS5 found VSS joined with the same
+two ``ing_data`` nets and another scan enable net, and TS4 with
+``net1318`` among others, so the short does not follow the route. The check gives no place for it, and it has not been found in the
+GDS.
