@@ -383,12 +383,17 @@ hold, FF         -34.1 ps, ``ing_valid[4]``, 41 endpoints    -17.7 ps, ``wm_epoc
 hold, SS         -19.4 ps, ``wm_epoch[9]``, 12 endpoints     -12.3 ps, ``wm_epoch[4]``, 4 endpoints
 electrical       57 slew pins at SS (worst 392.9 ps)         38 slew pins at SS (worst 327.3 ps,
                                                              ``u_part7/gwm[1]``)
+routing          3 violations in 2 rule items                none (the only failing item is the
+                                                             pending row that TS5 needed)
 lvs              1 short                                     1 short
 drc              113 ``M6.AUX.3``, 36 ``M6.S.1``             11 ``M6.AUX.3``, 36 ``M6.S.1``
 ir               1.275% VDD, 1.270% VSS, estimate            1.275% VDD, 1.269% VSS, estimate
 ===============  ==========================================  ==========================================
 
-No path into a partition misses hold any more; every hold miss at every
+The other checks of TS6 pass as in TS5, and the goals check fails only
+because the bench was not in the run. The routing row of the pending list
+is taken out with this record. No path into a partition misses hold any
+more; every hold miss at every
 corner lies on the watermark inputs (R35). The 113 ``M6 may not bend``
 markers of the south channel are gone (R33). The 11 left lie in the north
 row on the top's VSS M6 straps (y 190.45 and 201.25 um), and the 36
