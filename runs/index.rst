@@ -104,6 +104,11 @@ T26    mcw_top   placement   +0.2     0.0       -16.1     \-        \-   6240   
 T26    mcw_top   global rt.  -28.4    -2387     -20.2     0         \-   6366    top_route_t26.rst
 T28    mcw_top   floorplan   \-       \-        \-        \-        \-   \-      top_route_t26.rst
 T27    mcw_top   global rt.  -44.0    -2466     -18.5     0         \-   6446    top_route_t26.rst
+T26    mcw_top   route       \-       \-        \-        \-        0    \-      top_route_t26.rst
+T26    mcw_top   routed ECO  \-       \-        \-        \-        0    \-      top_route_t26.rst
+T26    mcw_top   final       -20.8    -337.1    -14.3     \-        \-   6481    top_route_t26.rst
+TS6    mcw_top   sign-off    -20.8    -337.1    -17.7     \-        47   6481    top_route_t26.rst
+T27    mcw_top   route       \-       \-        \-        \-        2    \-      top_route_t26.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
