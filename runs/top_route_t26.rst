@@ -404,3 +404,37 @@ nets of ``u_part1/ing_data[85]`` (``net1318``), ``u_part2/ing_data[85]``
 two ``ing_data`` nets and another scan enable net, and TS4 with
 ``net1318`` among others, so the short does not follow the route. The check gives no place for it, and it has not been found in the
 GDS.
+
+9. Trial T27 through route, ECO and final
+=========================================
+
+T27's global route (section 5) went through the committed detailed-route,
+ECO and final stages (commit c5dba65's flow, eight threads). Its route
+ended with 2 violations after seventeen rounds (M3 spacing to a VSS via
+stack of the grid in the spine, at (336.2, 142.5 to 143.1) um), and its
+ECO route with none after seven rounds (7,977 / 803 / 588 / 116 / 85 / 2 /
+0, 58 min, 36.7 GB peak). The final stage's figures, by the flow's own
+timing, are listed in the table below against T26's.
+
+=======================================  =====================  =====================
+Figure (final, flow's timing)            T26                    T27
+=======================================  =====================  =====================
+ECO: slew violations found, hold buffers 315, 434                152, 334
+Setup at SS                              -20.8 ps               -52.2 ps
+Worst setup path                         skid to skid           skid to skid
+Hold at SS / FF                          -7.5 / -14.3 ps        +24.0 / +1.1 ps
+Slew pins over 250 ps                    38 (worst 327.3 ps)    15 (worst 319.4 ps)
+Registers' mean, SS / FF                 851.6 / 518.8 ps       858.5 / 523.3 ps
+Cell area                                6,480.8 um2            6,508.6 um2
+=======================================  =====================  =====================
+
+Hold is met at both corners in the flow's timing: the watermark inputs'
+hold buffers no longer sit on the wires over the south row (design review
+R35). The crossbar's skid-to-skid paths miss by 52.2 ps, 31.4 ps more
+than in T26, on the same one-cycle path from a skid buffer's head through
+the arbiters to another skid buffer (design review R26's registered grant
+is not made). Eight of the 15 slew pins are spine repeaters' inputs at the
+west end, where the port wire runs 121 um up the channel west of
+``u_part4`` on M3 (``spine_net_14517343``, 281.9 ps) and a BUFx6f does not
+help; ``u_part7``'s watermark wires are among the rest. Sign-off has not
+read T27's database in full.
