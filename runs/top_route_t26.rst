@@ -423,7 +423,7 @@ ECO: slew violations found, hold buffers 315, 434                152, 334
 Setup at SS                              -20.8 ps               -52.2 ps
 Worst setup path                         skid to skid           skid to skid
 Hold at SS / FF                          -7.5 / -14.3 ps        +24.0 / +1.1 ps
-Slew pins over 250 ps                    38 (worst 327.3 ps)    15 (worst 319.4 ps)
+Slew pins over 250 ps                    38 (worst 327.3 ps)    15 (worst 347.8 ps)
 Registers' mean, SS / FF                 851.6 / 518.8 ps       858.5 / 523.3 ps
 Cell area                                6,480.8 um2            6,508.6 um2
 =======================================  =====================  =====================
@@ -433,8 +433,11 @@ hold buffers no longer sit on the wires over the south row (design review
 R35). The crossbar's skid-to-skid paths miss by 52.2 ps, 31.4 ps more
 than in T26, on the same one-cycle path from a skid buffer's head through
 the arbiters to another skid buffer (design review R26's registered grant
-is not made). Eight of the 15 slew pins are spine repeaters' inputs at the
-west end, where the port wire runs 121 um up the channel west of
-``u_part4`` on M3 (``spine_net_14517343``, 281.9 ps) and a BUFx6f does not
-help; ``u_part7``'s watermark wires are among the rest. Sign-off has not
+is not made). Nine of the 15 slew
+pins are spine repeaters' inputs: six at the west end, where the port wire
+runs 121 um up the channel west of ``u_part4`` on M3
+(``spine_net_14517343``, 281.9 ps) and a BUFx6f does not help, and three
+beside the channel between ``u_part4`` and ``u_part5``. The others are
+two of ``u_part7``'s watermark pins (347.8 ps at ``gwm[11]``) and four
+crossbar pins. Sign-off has not
 read T27's database in full.
