@@ -111,6 +111,7 @@ TS6    mcw_top   sign-off    -20.8    -337.1    -17.7     \-        47   6481   
 T27    mcw_top   route       \-       \-        \-        \-        2    \-      top_route_t26.rst
 T27    mcw_top   routed ECO  \-       \-        \-        \-        0    \-      top_route_t26.rst
 T27    mcw_top   final       -52.2    -2033     1.1       \-        \-   6509    top_route_t26.rst
+TS7    mcw_top   sign-off    -52.2    -1954     \-        \-        \-   6509    top_route_t26.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -439,5 +439,13 @@ runs 121 um up the channel west of ``u_part4`` on M3
 (``spine_net_14517343``, 281.9 ps) and a BUFx6f does not help, and three
 beside the channel between ``u_part4`` and ``u_part5``. The others are
 two of ``u_part7``'s watermark pins (347.8 ps at ``gwm[11]``) and four
-crossbar pins. Sign-off has not
-read T27's database in full.
+crossbar pins.
+
+A partial sign-off run TS7 (lock, parasitics, corners, slack, clocks and
+electrical only, six jobs) read T27's final database. In its slack check
+32 of 33 items pass: hold is met in both modes at SS, TT and FF, and only
+setup at SS misses, by 52.2 ps on 109 endpoints from
+``g_skid[4].head_data[25]`` to ``g_skid[1].head_data[25]``. Its
+electrical check finds the 15 slew pins at SS (worst 347.8 ps at
+``u_part7/gwm[11]``), 6 at TT and 5 at FF. Parasitics and corners pass.
+DRC, LVS, routing, IR and the rest were not run on T27.
