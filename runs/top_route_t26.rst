@@ -448,4 +448,6 @@ setup at SS misses, by 52.2 ps on 109 endpoints from
 ``g_skid[4].head_data[25]`` to ``g_skid[1].head_data[25]``. Its
 electrical check finds the 15 slew pins at SS (worst 347.8 ps at
 ``u_part7/gwm[11]``), 6 at TT and 5 at FF. Parasitics and corners pass.
-DRC, LVS, routing, IR and the rest were not run on T27.
+Its clocks check had not ended when these figures were taken, and its
+verdict is not recorded. DRC, LVS, routing, IR and the rest were not run
+on T27.
