@@ -125,10 +125,10 @@ keeps the scan arcs. The top's functional SDC sets the scan ports false for
 setup and the resets false for hold, so its models give the scan inputs
 hold arcs only and the resets setup arcs only. Setup at the scan ports in
 ``shift`` is therefore timed with the shift SDC and not with the models.
-The SDC's derates (5% on cells and nets, 10% on the macros) are inside every
-arc of the models, so a chip flow must not derate the block's arcs again.
-The clock pins carry the insertion delay of the
-level's tree as minimum and maximum clock tree paths.
+The views carry no derate, because ``write_timing_model`` sets the SDC's
+derates aside while it builds a model. A chip flow must apply 5% to the
+block's arcs and 10% to arcs through a macro. The clock pins carry the
+insertion delay of the level's tree as minimum and maximum clock tree paths.
 
 The netlist is written by OpenROAD at the final stage, before extraction,
 without fillers and tap cells and without supply pins. The top's netlist
@@ -303,7 +303,11 @@ Mode       ``scan_en``  ``test_mode``  Use
 
 In ``shift`` the reset synchronizers are bypassed by ``test_mode`` and every
 clock gate is enabled by ``scan_en``. The tester holds both resets high for
-the whole of a load and unload, and the shift SDC sets them so. Shift
+the whole of a load and unload, and the shift SDC sets them so. The shift
+SDCs hold ``test_mode`` at 1 and leave ``scan_en`` free, because the timer
+passes no clock edge through a clock gate whose test enable is held at 1.
+Every register behind a clock gate is then timed, and both inputs of every
+scan flop are timed at 8.0 ns. Shift
 through all 37 chains passes on the final netlists of both levels (project
 check of run TS1).
 
@@ -329,12 +333,11 @@ watermarks alone.
 10. Estimates
 =============
 
-The kit's SRAM views are typical only. The partition's SS and FF models
-therefore time the macros with their typical view and a derate of 10%
-instead of 5%, and every arc of either level's model whose path passes a
-macro is an estimate. So are the power of the virus run, the IR figures and
-the macro power used for IR, which rest on the specification's figures of
-3.0 mW per 256x128 macro, 1.2 mW per regfile and 0.8 mW per 256x32 macro.
+The kit's SRAM views are typical only, so every arc of either level's
+model whose path passes a macro is an estimate, and section 3.2 gives its
+derate. So are the power of the virus run, the IR figures and the macro
+power used for IR, which rest on the specification's figures of 3.0 mW per
+256x128 macro, 1.2 mW per regfile and 0.8 mW per 256x32 macro.
 
 11. Status
 ==========

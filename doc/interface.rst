@@ -38,10 +38,12 @@ mgmt_rst_n    register port reset, active low             at least 4 mgmt_clk pe
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. The core reset then passes a pipeline of
 three registers that also feeds every partition, so the top and all
-partitions leave reset in the same cycle. Let edge ``R`` be the first rising
-edge of core_clk at which core_rst_n is sampled high. The core logic is in
-reset up to and including edge ``R + 4`` and operates normally from cycle
-``R + 5``, which is the first cycle in which any core port accepts a transfer.
+partitions leave reset in the same cycle. The core logic enters reset at the
+fourth rising edge of core_clk after core_rst_n falls and works normally
+until then. Let edge ``R`` be the first rising edge of core_clk at which
+core_rst_n is sampled high. The core logic is in reset up to and including
+edge ``R + 4`` and operates normally from cycle ``R + 5``, which is the
+first cycle in which any core port accepts a transfer.
 
 While the core is in reset, ``ing_ready``, ``rdata_valid`` and
 ``desc_valid`` are 0, read requests are ignored, ``wm_valid`` is ignored, and
@@ -103,7 +105,7 @@ desc_valid     32      out    descriptor on egress port q                      0
 desc_data      896     out    descriptor, 28 bits each                         0.380 ns
 wm_valid       32      in     reader q holds a descriptor                      0.470 ns
 wm_epoch       512     in     oldest epoch held by reader q, 16 bits each      0.470 ns
-reg_req        1      in     register request, four-phase, mgmt_clk           4.0 ns
+reg_req        1       in     register request, four-phase, mgmt_clk           4.0 ns
 reg_we         1       in     1 for a write                                    4.0 ns
 reg_addr       16      in     register address                                 4.0 ns
 reg_wdata      32      in     write data                                       4.0 ns
@@ -128,23 +130,26 @@ mgmt_clk chain.
 -----------
 
 A cell is transferred at a rising edge at which ``ing_valid[p]`` and
-``ing_ready[p]`` are both 1. ``ing_ready`` is registered. It is 1 when the
-partition's ingress-enable bit is set, no BIST is draining or running, and
-the two-entry ingress skid buffer can take a cell. A cell that is transferred
-is never dropped. Cells of one partition are written in the order in which
+``ing_ready[p]`` are both 1. ``ing_valid`` may fall at any edge without a
+transfer. ``ing_ready`` is registered. It is 1 when the partition's
+ingress-enable bit is set, no BIST is draining or running, and the two-entry
+ingress skid buffer can take a cell. A cell that is transferred is never
+dropped. Cells of one partition are written in the order in which
 they were accepted.
 
 5.2 Bank steering and write
 ---------------------------
 
-In each cycle at most one cell is written. The read request accepted at the
-previous edge selects the bank that is read in this cycle, and the cell is
-written to the other bank. With no read in this cycle, the cell is written to
-the bank with more free buffers, bank 0 on a tie. If the chosen bank has no
-free buffer, the cell waits in the skid buffer. The buffer is the chosen
-bank's free-list head. In the same cycle the cell is written, the buffer's
-epoch entry is set to the partition's current epoch, its in-use bit is set,
-and the group table is read at the cell's group.
+A cell accepted at edge ``a`` is written in cycle ``a + 1``, or later while
+it waits behind an earlier cell, for a free buffer in its bank, for room in
+the replicator or for a group-table access. A waiting cell stays in the
+skid buffer. In each cycle at most one cell is written. The read request
+accepted at the previous edge selects the bank that is read in this cycle,
+and the cell is written to the other bank. With no read in this cycle, the
+cell is written to the bank with more free buffers, bank 0 on a tie. The
+buffer is the chosen bank's free-list head. In the same cycle the cell is
+written, the buffer's epoch entry is set to the partition's current epoch,
+its in-use bit is set, and the group table is read at the cell's group.
 
 The current epoch of a partition is the value on its ``epoch`` input
 registered once in the partition. After a core reset, the free list of each
@@ -163,13 +168,13 @@ buffer is freed by its epoch like any other.
 
 The partition's descriptor output carries ``{buffer[8:0], epoch[15:0]}`` on
 ``desc_data`` and the port number on ``desc_port``. It holds up to
-``DESC_DEPTH`` descriptors (32, from 16 to 48 accepted), its output
-register included. In the top each
-partition's stream enters a two-entry skid buffer, and each egress port's
-round-robin arbiter takes one descriptor per cycle from the heads that name
-it. A head waits at most 8 cycles. Descriptors of one partition reach each
-egress port in the order in which they left the partition. ``desc_valid[q]``
-is a one-cycle pulse for each descriptor. Egress ports have no backpressure.
+``DESC_DEPTH`` descriptors (27), its output register included. In the top
+each partition's stream enters a two-entry skid buffer, and each egress
+port's round-robin arbiter takes one descriptor per cycle from the heads
+that name it. A head waits at most 8 cycles. Descriptors of one partition
+reach each egress port in the order in which they left the partition.
+``desc_valid[q]`` is a one-cycle pulse for each descriptor. Egress ports
+have no backpressure.
 
 When the eight skid heads name eight different ports in every cycle, each
 partition issues one descriptor per cycle.
@@ -222,9 +227,8 @@ the oldest epoch among cells written and not yet fully replicated,
 descriptors in the partition, and descriptors handed to the top in the last
 ``N = 24`` cycles. With none of these, it is the partition's current epoch.
 The term stays valid while the BIST runs, so that the global watermark never
-passes the epoch of the first cells written after it. The hold N must be at
-least 18, which is two cycles per partition in the round robin plus the
-partition's and the tree's input registers, so N = 24 leaves 6 cycles.
+passes the epoch of the first cells written after it. The minimum hold is
+derived in the specification, section 6.4.
 
 6. Watermark and epoch
 ======================
@@ -323,6 +327,8 @@ Offset   Name          Access  Reset  Function
 0x08     FREE_LEVEL    RO      256    [8:0] free buffers in bank 0, [24:16] in bank 1
 =======  ============  ======  =====  ==============================================================
 
+Bits outside the fields read 0, and writes to them are ignored.
+
 A group-table access from the register port takes one cycle of the table,
 in which no cell is written. A read of GROUP_DATA returns the entry at
 GROUP_ADDR and does not increment it. While the BIST runs, GROUP_DATA reads
@@ -346,10 +352,11 @@ buffer holds none of the partition's descriptors.
 
 While the BIST runs, BIST_STATUS[1] is 1, the partition accepts no cell,
 ignores read requests, issues no descriptor and frees no buffer. Its
-in-flight term stays valid (section 5.6). CTRL[0] stays 0 from the start until the BIST ends, and
-writes to it have no effect in that time. The BIST runs March C- on all eight macros at once and
-takes at most 3,000 cycles. When it ends, BIST_STATUS shows done, pass (no
-fail bit set) and the fail bits, the free lists and in-use bits are set as
+in-flight term stays valid (section 5.6). CTRL[0] stays 0 from the write of
+1 to BIST_CTRL[0] until the BIST ends, and writes to it have no effect in
+that time. The BIST runs March C- on all eight macros at once and takes at
+most 3,000 cycles. When it ends, BIST_STATUS shows done, pass (no fail bit
+set) and the fail bits, the free lists and in-use bits are set as
 after a core reset, and the ingress-enable bit stays 0. The group table holds
 March data and must be written again. A BIST start clears the done, pass and
 fail bits.
@@ -360,15 +367,16 @@ fail bits.
 The outcome of requests that meet on one resource is given in the table
 below.
 
-==============================================  ==============================================================
+==============================================  ======================================================================
 Requests that meet                              Outcome
-==============================================  ==============================================================
+==============================================  ======================================================================
 read and cell write in one cycle                the cell goes to the other bank; both proceed
 read of a free buffer                           undefined data, rdata_valid still 1
 cell write and group-table register access      the register access takes the table; the cell waits one cycle
 cell write and scanner row read on one row      both proceed; that row's decision frees nothing
 cell write and free of one buffer               cannot occur; a buffer in use is not in the free list
-several partitions' heads on one egress port    round robin, partition after the last one granted first
+several partitions' heads on one egress port    round robin, partition after the last one granted first, and the
+                                                lowest-numbered partition first after a core reset
 BIST start while draining or running            ignored
-register write to EPOCH_STEP while counting     the new k applies from the next step
-==============================================  ==============================================================
+register write to EPOCH_STEP while counting     the step in progress keeps its interval, and later steps are 2^k apart
+==============================================  ======================================================================

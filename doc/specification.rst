@@ -31,7 +31,7 @@ are listed in the table below.
 Rate                                Figure
 ==================================  ====================================================================
 Cells accepted per partition        1 per cycle
-Cell reads per partition            1 per cycle, data two edges after the request
+Cell reads per partition            1 per cycle, latency as in the interface specification, section 5.4
 Descriptors out of each partition   1 per cycle, when the eight skid heads name different ports
 Reclaim scan                        4 buffers per cycle, 512 buffers in 128 cycles
 Watermark change to every scanner   at most 7 cycles from the ``wm_`` pins
@@ -158,11 +158,11 @@ No.  Unit                  Function
 2    Bank steering, write  read request register picks the read bank, the other bank and its
                            free-list head take the cell, all in one cycle
 3    Replicator            FIFO of ``{mask, buffer, epoch}``, one descriptor per set mask bit
-4    Descriptor queue      ``DESC_DEPTH`` entries in flops, 32 planned
+4    Descriptor queue      ``DESC_DEPTH`` entries in flops (interface specification, section 5.3)
 5    Reclaim scanner       one epoch-table row (four buffers) per cycle, decision one cycle later
 6    Free lists            one ring per bank of eight 8-bit indices per word, head prefetched
 7    Read port             both macros of the bank read, data registered at the edge
-8    In-flight epoch       oldest unreflected epoch, delay line of ``N = 24`` cycles
+8    In-flight epoch       oldest unreflected epoch, delay line of ``N`` cycles (section 6.4)
 9    Registers, BIST       core-clock register bus, group-table access, counters, March C-
 ===  ====================  ==========================================================================
 
@@ -195,6 +195,48 @@ read of a row that is written in the same cycle.
 
 The macros of a cell bank are enabled only in a cycle in which the bank is
 read or written, to save power while the bank is idle.
+
+3.3 Ports toward the spine
+--------------------------
+
+The ``ing_``, ``rdreq_`` and ``rdata_`` ports of a partition continue to the
+top ports of the same names (interface specification, section 4). The ports
+between a partition and the spine are listed in the table below, with the
+direction seen from the partition.
+
+==============  =====  ===  ==============================================================
+Port            Width  Dir  Function
+==============  =====  ===  ==============================================================
+core_rst_n      1      in   core reset, active low
+rbus_req        1      in   register access, a bit of its own for each partition
+rbus_we         1      in   1 for a write
+rbus_addr       8      in   register offset (interface specification, section 7.3)
+rbus_wdata      32     in   write data
+rbus_ack        1      out  register acknowledge
+rbus_rdata      32     out  read data
+desc_valid      1      out  descriptor offered
+desc_ready      1      in   the spine's skid buffer can take a descriptor, registered
+desc_port       5      out  egress port of the descriptor
+desc_data       25     out  ``{buffer[8:0], epoch[15:0]}``
+epoch           16     in   epoch counter from the top's broadcast register
+gwm             16     in   global watermark (interface specification, section 6.2)
+infl_valid      1      out  in-flight epoch valid (interface specification, section 5.6)
+infl_epoch      16     out  oldest in-flight epoch, registered
+==============  =====  ===  ==============================================================
+
+The register bus takes one access for each cycle in which ``rbus_req`` is 1,
+so the top sends a one-cycle strobe for each access, and ``rbus_we``,
+``rbus_addr`` and ``rbus_wdata`` are sampled with it. ``rbus_ack`` is a
+one-cycle pulse sampled three edges after the request, and ``rbus_rdata`` is
+valid with it.
+
+A descriptor moves at an edge at which ``desc_valid`` and ``desc_ready`` are
+both 1. While ``desc_ready`` is 0, ``desc_valid``, ``desc_port`` and
+``desc_data`` hold.
+
+``core_rst_n`` is a synchronous reset. The partition works normally from the
+first edge at which it is sampled high, which is the block's cycle ``R + 5``
+(interface specification, section 2).
 
 4. Top
 ======
@@ -351,24 +393,32 @@ south row.
 -------------------
 
 A descriptor that has left its partition must stay in that partition's
-in-flight epoch until its reader's watermark can hold it. The wait from the
-hand-off is listed in the table below.
+in-flight epoch until its reader's watermark can hold it. The latest case
+is the second of two descriptors handed off on consecutive edges to one
+port, where both lose every round of the P-way round robin (P = 8), and a
+reader that reflects at the end of its window (interface specification,
+section 6.1). The latest cycles of that descriptor, handed off at edge
+``h``, are listed in the table below.
 
-=================================================================  ======
-Step                                                               Cycles
-=================================================================  ======
-Hand-off, the spine's skid buffer takes the descriptor             1
-Second skid entry waits for the first and then for its own grant   16
-Output register, ``desc_valid`` presented                          1
-Reader reflection (interface specification, section 6.1)           4
-Total until the ``wm_`` input register holds the reflection        22
-=================================================================  ======
+=======================================================  ========================
+Step                                                     Latest cycle
+=======================================================  ========================
+Head before it granted                                   ``h + P - 1 = h + 7``
+Granted                                                  ``h + 2P - 1 = h + 15``
+Presented with ``desc_valid``                            ``h + 2P = h + 16``
+Reflected on the ``wm_`` pins                            ``h + 2P + 4 = h + 20``
+At the age stage, through the ``wm_`` input register     ``h + 2P + 5 = h + 21``
+=======================================================  ========================
 
-The in-flight report reaches the same tree input through two registers of
-its own, the partition's output register and the top's input register, so
-the epoch must be held for at least 20 cycles after the hand-off. ``N = 24``
-leaves four cycles of margin. Epochs leave a partition in order, so a delay
-line of the oldest handed-off epoch serves.
+The in-flight term reaches the same age stage two cycles after it is
+formed, through the partition's output register and the tree's input
+register. The delay line holds a handed-off epoch in cycles ``h + 1`` to
+``h + N``, so N must be at least ``2P + 2 = 18``. The pipeline model
+(section 9) finds a counterexample with N = 17 and none with N = 18.
+N = 24 (interface specification, section 5.6) leaves six cycles of margin.
+A change to any of these stages changes the minimum by the same number of
+cycles. Epochs leave a partition in order, so a delay line of the oldest
+handed-off epoch serves.
 
 6.5 Timing at the partition edge
 --------------------------------
@@ -628,7 +678,8 @@ No.  Risk                                                       Handling
 The models are ``model/murphi/mcw_msg.m`` for the messages and
 ``model/murphi/mcw_pipe.m`` for the pipeline cycle by cycle, both at the
 smallest size at which requests collide, run by ``make model`` outside CI.
-They have not been run yet, so no finding is recorded here.
+Every property holds at those sizes, and the in-flight hold of section 6.4
+rests on the pipeline model's counterexample at N = 17.
 
 10. Sign-off
 ============
