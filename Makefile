@@ -83,21 +83,24 @@ early-top: $(TOP)/1_synth.v early-part-views
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS. Each sign-off run and each project check
-# then runs even where an earlier one failed, and the target fails at the
-# end if any of them did.
+# Every level is rebuilt to GDS, the partition's IR ECO included, since the
+# hand-off and the gate-level BIST take the partition from it. Each sign-off
+# run and each project check then runs even where an earlier one failed, and
+# the target fails at the end if any of them did.
 PROJECT_CHECKS := scan-shift-part scan-shift-top flat-timing-part flat-timing layout-metrics-part \
-                  layout-metrics-top layout-metrics-bad check-top-floorplan proofs ir-map-part ir-map-top ir-map-bad
+                  layout-metrics-top layout-metrics-bad check-top-floorplan proofs ir-map-part ir-map-top ir-map-bad \
+                  bist-gatesim
 
 .PHONY: flat-timing-part
 flat-timing-part:
 	$(MAKE) flat-timing FLAT_DESIGN=mcw_part
 
 signoff:
-	$(MAKE) mcw_part-final mcw_part-views mcw_top-final
+	$(MAKE) mcw_part-final mcw_part-views mcw_top-final mcw_part-ir-eco
 	status=0; \
-	$(SIGNOFF) run signoff/mcw_part.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/mcw_top.toml -j $(THREADS) || status=1; \
+	for config in mcw_part mcw_part_ir_eco mcw_top; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || { echo "FAILED signoff/$$config.toml"; status=1; }; \
+	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check SCAN_SHIFT_PART_STAGE=6_final SCAN_SHIFT_TOP_STAGE=6_final || { echo "FAILED $$check"; status=1; }; \
 	done; \

@@ -18,9 +18,10 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds scan enable and test mode on, so every clock gate is open and
-# every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held on. Scan enable is left free, because an ICG whose SE
+# is held at 1 passes no clock edge in the timer and every register behind
+# a clock gate would go untimed. Free, it lets the gates pass the clock, and
+# both inputs of every scan flop are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -18,8 +18,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ============================================================================
 
-# Scan shift with the reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers. Scan enable is left free,
+# because an ICG whose SE is held at 1 passes no clock edge in the timer and
+# every register behind a clock gate would go untimed. Free, it lets the
+# gates pass the clock, and both inputs of every scan flop are timed at the
+# shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both resets released for the whole of a load and unload,

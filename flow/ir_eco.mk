@@ -14,12 +14,13 @@ mcw_part-ir-eco-spef:  $(IR_ECO)/6_final.spef
 # Straps and reroute
 # ----------------------------------------------------------------------------
 
-# The closed database is read and never remade here: a stale key of the
-# partition flow must not rebuild what the ECO starts from. Two malloc arenas
-# take 0.4 GiB off the detailed router's peak, which was 12.0 GiB at 6
-# threads with one arena a thread.
-$(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
-	@test -s $(IR_ECO_START) || { echo "ir_eco: $(IR_ECO_START) is missing, run make mcw_part-final first"; exit 1; }
+# The ECO reruns when the closed database or its script changes. Two malloc
+# arenas take 0.4 GiB off the detailed router's peak, which was 12.0 GiB at
+# 6 threads with one arena a thread.
+$(IR_ECO)/ir_eco.key: FORCE $(IR_ECO_START) flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
+	$(call content_key,$@,$(filter-out FORCE,$^),$(IR_ECO_THREADS))
+
+$(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: $(IR_ECO)/ir_eco.key
 	@mkdir -p $(IR_ECO)
 	$(PART_ENV) THREADS=$(IR_ECO_THREADS) ECO_BUILD=$(IR_ECO) MALLOC_ARENA_MAX=2 $(OPENROAD) -exit -no_init -threads $(IR_ECO_THREADS) \
 	  -log $(IR_ECO)/ir_eco.log flow/mcw_part/ir_eco.tcl

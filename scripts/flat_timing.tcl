@@ -127,14 +127,6 @@ foreach partition $partitions {
 set ::clock_tree_built 1
 source $sdc
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
-# leave every register behind a clock gate untimed in shift. Scan enable is
-# released there instead, so that shift paths are timed together with the
-# functional ones at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # The top's constraints see the partitions through their views. Flat, the
 # macros inside them rest on typical views and take the partition's 10%.
 if {$design eq "mcw_top"} {
