@@ -28,7 +28,7 @@ TOP_PART_CLOCK = $(TOP_PART_SLOW:.lib=.clock)
 TOP_SYNTH_LIBS = $(filter %SIMPLE_$(call vt_name,$(firstword $(VT_LIST)))_SS_nldm_211120.lib,$(SLOW_LIBS)) \
                  $(filter-out %SIMPLE_$(call vt_name,$(firstword $(VT_LIST)))_SS_nldm_211120.lib,$(SLOW_LIBS))
 
-.PHONY: mcw_top-synth mcw_top-floorplan mcw_top-place mcw_top-cts mcw_top-grt mcw_top-route mcw_top-eco mcw_top-final
+.PHONY: mcw_top-synth mcw_top-floorplan mcw_top-place mcw_top-cts mcw_top-grt mcw_top-route mcw_top-eco mcw_top-eco2 mcw_top-final
 mcw_top-synth:     $(TOP)/1_synth.v
 mcw_top-floorplan: $(TOP)/2_floorplan.odb
 mcw_top-place:     $(TOP)/3_place.odb
@@ -36,6 +36,7 @@ mcw_top-cts:       $(TOP)/4_cts.odb
 mcw_top-grt:       $(TOP)/5_1_grt.odb
 mcw_top-route:     $(TOP)/5_2_route.odb
 mcw_top-eco:       $(TOP)/5_3_eco.odb
+mcw_top-eco2:      $(TOP)/5_4_eco2.odb
 mcw_top-final:     $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -95,22 +96,39 @@ TOP_ROUTE_THREADS := 8
 $(TOP)/5_2_route.odb: $(TOP)/route.key
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/route.log flow/mcw_top/route.tcl
 
-# Repair on the extracted wires of the route, as a scripted ECO. Extraction
-# runs in a session of its own, since it drops the router's patches from
-# the database in memory.
-$(TOP)/eco.key: FORCE $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
-                flow/mcw_top/extract.tcl flow/mcw_top/fragile_pins.py flow/mcw_top/eco.tcl
+# Repair on the extracted wires of the route, as a scripted ECO, in two
+# rounds. The first round's new cells are timed on placement estimates, and
+# its extraction read 1.6 ps of setup and 8.2 ps of hold short (T31b); the
+# second round repairs on that extraction. Extraction runs in a session of
+# its own, since it drops the router's patches from the database in memory.
+TOP_ECO_INPUTS = $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
+                 flow/mcw_top/extract.tcl flow/mcw_top/fragile_pins.py flow/mcw_top/eco.tcl
+
+# $(call top_eco,SOURCE,OUTPUT,NAME)
+define top_eco
+	$(TOP_ENV) EXTRACT_STAGE=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/$(3)_extract.log \
+	  flow/mcw_top/extract.tcl
+	$(TOP_ENV) FRAGILE_STAGE=$(1) FRAGILE_OUTPUT=$(TOP)/reports/$(3)_fragile_nets.txt \
+	  $(OPENROAD) -python -exit flow/mcw_top/fragile_pins.py > $(TOP)/$(3)_fragile_pins.log 2>&1 || \
+	  { tail -5 $(TOP)/$(3)_fragile_pins.log; exit 1; }
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(1) ECO_OUTPUT=$(2) ECO_NAME=$(3) \
+	  FRAGILE_OUTPUT=$(TOP)/reports/$(3)_fragile_nets.txt \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/$(3).log flow/mcw_top/eco.tcl
+endef
+
+$(TOP)/eco.key: FORCE $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS)
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.key
-	$(TOP_ENV) EXTRACT_STAGE=5_2_route $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/eco_extract.log \
-	  flow/mcw_top/extract.tcl
-	$(TOP_ENV) $(OPENROAD) -python -exit flow/mcw_top/fragile_pins.py > $(TOP)/fragile_pins.log 2>&1 || \
-	  { tail -5 $(TOP)/fragile_pins.log; exit 1; }
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP)/eco.log \
-	  flow/mcw_top/eco.tcl
+	$(call top_eco,5_2_route,5_3_eco,eco)
 
-$(TOP)/final.key: FORCE $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
+$(TOP)/eco2.key: FORCE $(TOP)/5_3_eco.odb $(TOP_ECO_INPUTS)
+	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/5_4_eco2.odb: $(TOP)/eco2.key
+	$(call top_eco,5_3_eco,5_4_eco2,eco2)
+
+$(TOP)/final.key: FORCE $(TOP)/5_4_eco2.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.key

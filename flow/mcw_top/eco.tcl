@@ -10,12 +10,16 @@ source flow/mcw_top/clock.tcl
 # own (extract.tcl), since extraction drops the router's patches from the
 # database in memory. They are read before the SDC, as sign-off reads
 # them, so that the port budgets count from the same mean clock arrival.
+set eco_source $::env(ECO_SOURCE)
+set eco_output $::env(ECO_OUTPUT)
+set eco_name   $::env(ECO_NAME)
+
 set ::clock_tree_built 1
-set ::clock_stage      eco
+set ::clock_stage      $eco_name
 read_kit_lefs
 read_kit_libs
 read_partition_views
-read_db $build/5_2_route.odb
+read_db $build/$eco_source.odb
 
 # Placement estimates come first and the extracted wires over them, so
 # that the nets that the repair makes are timed with a wire. With the
@@ -24,7 +28,7 @@ read_db $build/5_2_route.odb
 set_top_parasitics
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$eco_source.spef
 }
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -39,14 +43,14 @@ set_global_routing_layer_adjustment M8 1.0
 
 set block [ord::get_db_block]
 file mkdir $build/reports
-report_figures eco_before $build/eco_before.figures
-append_clock_figures core_clk $build/eco_before.figures
-append_port_skew_figures core_clk $build/eco_before.figures
+report_figures ${eco_name}_before $build/${eco_name}_before.figures
+append_clock_figures core_clk $build/${eco_name}_before.figures
+append_port_skew_figures core_clk $build/${eco_name}_before.figures
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
-  -format full_clock_expanded > $build/reports/eco_before_setup_slow.rpt
+  -format full_clock_expanded > $build/reports/${eco_name}_before_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 \
-  -format full_clock_expanded > $build/reports/eco_before_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
+  -format full_clock_expanded > $build/reports/${eco_name}_before_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${eco_name}_before_electrical.rpt
 
 # Each net's pins and each cell's master and place before the edits, so
 # that only the nets that change lose their wires
@@ -139,7 +143,7 @@ dict for {pin corners} $arrivals {
   if {$mean - $arrival <= $skew_target} {
     continue
   }
-  insert_delay_chain [list [sta::sta_to_db_pin $pin]] 1 $port_delay_cell clkdelay_eco_port_[incr delayed]
+  insert_delay_chain [list [sta::sta_to_db_pin $pin]] 1 $port_delay_cell clkdelay_${eco_name}_port_[incr delayed]
 }
 puts [format "eco: %d port registers delayed, %d later than the mean by more than %.1f ps" $delayed $late $skew_limit]
 
@@ -166,7 +170,7 @@ incr delayed [expr {[llength [$block getInsts]] - $cells_before_feeds}]
 if {$delayed} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/$eco_source.spef
   }
 }
 
@@ -249,7 +253,7 @@ puts "eco: $rerouted nets to route again"
 # Three rounds serve the changed nets; what overflow is left goes to the
 # stage's congestion report.
 global_route -end_incremental -congestion_iterations 3 -allow_congestion \
-  -congestion_report_file $build/reports/eco_congestion.rpt
+  -congestion_report_file $build/reports/${eco_name}_congestion.rpt
 
 # Signals stay on M2 to M7, as in route.tcl.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -288,7 +292,7 @@ puts "eco: $moved_pins untouched pins changed access point, $moved_nets more net
 # router the same way (T18: reader_epoch[416]_reg/SE, reached at the far
 # end of its M2 shape, stopped the route twice). fragile_pins.py lists them
 # from the routed database, and they are routed again from their guides.
-set fragile_file $build/reports/fragile_nets.txt
+set fragile_file $::env(FRAGILE_OUTPUT)
 if {![file exists $fragile_file]} {
   error "$fragile_file is missing: run flow/mcw_top/fragile_pins.py first"
 }
@@ -321,7 +325,7 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     detailed_route \
       -droute_end_iter      $route_rounds \
-      -output_drc           $build/reports/eco_drc.rpt \
+      -output_drc           $build/reports/${eco_name}_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose              1
   } message]
@@ -349,4 +353,4 @@ if {![design_is_routed]} {
 }
 
 global_connect
-write_db $build/5_3_eco.odb
+write_db $build/$eco_output.odb

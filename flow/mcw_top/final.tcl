@@ -6,7 +6,7 @@ source flow/mcw_top/setup.tcl
 source flow/mcw_part/clock.tcl
 
 set ::clock_tree_built 1
-read_top_stage $build/5_3_eco.odb
+read_top_stage $build/5_4_eco2.odb
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -158,6 +158,30 @@ set spine_repeaters  0
 # the repair, so that hold buffers go ahead of the port buffer or behind the
 # repeater.
 set port_input_driver BUFx6f_ASAP7_75t_R
+
+# An input port within reach of a vertical channel of the south row had its
+# wire taken up the channel on M3 rather than over the partition on M7: ten
+# spine repeater inputs read up to 286 ps of slew after 122 um on M3 at the
+# west edge (T31). Such a wire gets a second repeater halfway up the channel.
+set channel_reach   6.0
+set south_partitions {}
+foreach inst [find_instances mcw_part * 8] {
+  if {[[$inst getBBox] yMax] <= [dbu $spine_bottom]} {
+    lappend south_partitions [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+  }
+}
+set south_partitions [lsort -real -index 0 $south_partitions]
+set channel_edges [list [microns [[$block getCoreArea] xMin]]]
+foreach span $south_partitions {
+  lappend channel_edges {*}$span
+}
+lappend channel_edges [microns [[$block getCoreArea] xMax]]
+set south_channels {}
+foreach {west east} $channel_edges {
+  lappend south_channels [list $west $east]
+}
+set channel_repeaters 0
+
 foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
   set bterm [$block findBTerm [get_full_name $port]]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -177,6 +201,23 @@ foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
       -location [list [microns $port_x] $spine_repeater_y] \
       -buffer_name spine_repeater_$spine_repeaters -net_name spine_net_$spine_repeaters
     replace_cell [$buffer getName] $port_input_driver
+    set port_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    foreach channel $south_channels {
+      lassign $channel west east
+      if {[microns $port_x] < $west - $channel_reach || [microns $port_x] > $east + $channel_reach} {
+        continue
+      }
+      set net [[$buffer findITerm Y] getNet]
+      insert_buffer -buffer_cell $spine_repeater -net [$net getName] \
+        -location [list [expr {($west + $east) / 2}] [expr {($port_y + $spine_repeater_y) / 2}]] \
+        -buffer_name channel_repeater_[incr channel_repeaters] -net_name channel_net_$channel_repeaters
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set_dont_touch [get_nets [[[[$iterm getInst] findITerm Y] getNet] getName]]
+        }
+      }
+      break
+    }
     set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
   } else {
     set net [[$buffer findITerm A] getNet]
@@ -186,6 +227,7 @@ foreach port [get_ports {desc_valid[*] desc_data[*] wm_valid[*] wm_epoch[*]}] {
   }
 }
 puts "place: $spine_repeaters port repeaters in the spine above the south-edge ports"
+puts "place: $channel_repeaters repeaters halfway up the south row's channels"
 
 # The south-row partition east of the PLL keep-out has its spine pins on
 # its south edge. Its wires went up the column channel that ends at the
