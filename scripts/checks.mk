@@ -131,3 +131,21 @@ top-cell-count-units:
 top-cell-count-bad:
 	if $(PYTHON) scripts/cell_count.py tests/cases/mcw_top_bad_cell_count.v; then \
 	  echo "cell_count passed a faulty netlist"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Shift timing behind clock gates
+# ----------------------------------------------------------------------------
+
+# One register behind each clock gate of a partition database, timed with
+# the shift SDC: the closed database and the IR ECO's, each with its SPEF.
+SHIFT_GATE_OUTPUT ?= $(BUILD)/shift_gate
+SHIFT_GATE_SDC    ?= constraints/mcw_part_shift.sdc
+
+.PHONY: shift-gate-report
+shift-gate-report:
+	@mkdir -p $(SHIFT_GATE_OUTPUT)
+	for level in mcw_part mcw_part_ir_eco; do \
+	  $(CHECK_KIT_ENV) MACRO_LIBS="$(MACRO_LIBS)" GATE_ODB=$(BUILD)/$$level/6_final.odb GATE_SPEF=$(BUILD)/$$level/6_final.spef \
+	    GATE_SDC=$(SHIFT_GATE_SDC) GATE_OUTPUT=$(SHIFT_GATE_OUTPUT)/$$level.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(SHIFT_GATE_OUTPUT)/$$level.log scripts/shift_gate_report.tcl || exit 1; \
+	done
