@@ -62,7 +62,7 @@ set outside      [at_mean_arrival core_clk]
 set mgmt_outside [at_mean_arrival mgmt_clk]
 set budget       [expr {0.4 * $shift_period}]
 
-set core_inputs [get_ports {core_rst_n ing_valid[*] ing_group[*] ing_data[*] rdreq_valid[*] rdreq_buf[*] wm_valid[*] wm_epoch[*]}]
+set core_inputs [get_ports {core_rst_n scan_en ing_valid[*] ing_group[*] ing_data[*] rdreq_valid[*] rdreq_buf[*] wm_valid[*] wm_epoch[*]}]
 set core_outputs [get_ports {ing_ready[*] desc_valid[*] desc_data[*] rdata_valid[*] rdata_data[*]}]
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_inputs  [get_ports "scan_in\[$chain\]"]
@@ -79,6 +79,10 @@ set_input_delay  {*}$mgmt_outside -max $budget $mgmt_inputs
 set_input_delay  {*}$mgmt_outside -min 0       $mgmt_inputs
 set_output_delay {*}$mgmt_outside -max $budget $mgmt_outputs
 set_output_delay {*}$mgmt_outside -min 0       $mgmt_outputs
+
+# Scan enable reaches the scan flops of both clocks
+set_input_delay  {*}$mgmt_outside -max $budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$mgmt_outside -min 0       -add_delay [get_ports scan_en]
 
 # ============================================================================
 # Register port crossings

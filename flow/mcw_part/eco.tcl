@@ -172,6 +172,7 @@ proc larger_master {master} {
 
 set slew_limit 250
 set sized {}
+set buffered_nets {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} {
     continue
@@ -195,6 +196,7 @@ foreach pin [get_pins -hierarchical *] {
     set larger [larger_master [$driver getMaster]]
     if {$larger eq ""} {
       puts "eco: no larger cell for [$driver getName] ([[$driver getMaster] getName]) on [$net getName]"
+      dict set buffered_nets [$net getName] $net
       continue
     }
     puts [format "eco: %s at %.1f ps, driver %s to %s" [get_full_name $pin] $slew [$driver getName] [$larger getName]]
@@ -203,6 +205,45 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 puts "eco: [dict size $sized] drivers sized up for slew"
+
+# A driver already at the largest size drives its loads through a buffer
+# beside them. A rebuild on 26Q2 left a BUFx16f east of u_free_b1's macro
+# driving eight mask pins on the macro's west edge, around the macro: 408 ps
+# of slew and 178 ps of wire. A buffer centred on pins inside a macro's
+# outline stands just off the macro's nearer side edge.
+set slew_buffer BUFx12f_ASAP7_75t_SL
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set slew_buffers 0
+dict for {net_name net} $buffered_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$x - [$box xMin] <= [$box xMax] - $x} {
+        set x [expr {[$box xMin] - [dbu 2.0]}]
+      } else {
+        set x [expr {[$box xMax] + [dbu 1.0]}]
+      }
+    }
+  }
+  insert_buffer -buffer_cell $slew_buffer -net $net_name -location [list [microns $x] [microns $y]] \
+    -buffer_name slew_buffer_[incr slew_buffers] -net_name slew_net_$slew_buffers
+}
+puts "eco: $slew_buffers buffers beside the loads of drivers at their largest size"
 
 # ----------------------------------------------------------------------------
 # Setup on the extracted wires
