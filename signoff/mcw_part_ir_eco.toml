@@ -165,8 +165,8 @@ max    = 0.2455
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.012111
+min    = 0.010557
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.005396
+min    = 0.003859

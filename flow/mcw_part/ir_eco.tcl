@@ -330,26 +330,6 @@ if {![design_is_routed]} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup at the desc_ready port
-# ----------------------------------------------------------------------------
-
-# The port budgets count from the register whose clock arrival lies nearest
-# the mean, and two registers stand 1.6 ps apart on either side of it. The
-# coupling that the new metal and the rerouted nets add beside the register
-# tree's root moved the mean enough to swap them, which took 2 ps from
-# desc_ready to u_desc_queue.count[3]_reg (run IS2). The path's first AND3
-# takes the SLVT cell of the same layout, which needs no new wire.
-foreach {inst_name old_master new_master} {_35029_ AND3x1_ASAP7_75t_R AND3x1_ASAP7_75t_SL} {
-  set inst   [$block findInst $inst_name]
-  set master [[ord::get_db] findMaster $new_master]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master || $master eq "NULL"} {
-    error "no $old_master named $inst_name to swap for $new_master"
-  }
-  $inst swapMaster $master
-  puts "ir_eco: $inst_name from $old_master to $new_master"
-}
-
-# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
