@@ -9,13 +9,13 @@ mcw_part,cell_area_um2,3347.63
 mcw_part,core_area_um2,18862.9
 mcw_part,die_area_um2,19473.5
 mcw_part,excepted_endpoints,0
-mcw_part,exceptions,4
+mcw_part,exceptions,3
 mcw_part,hold_slack_ns,0.005396
 mcw_part,period_ns,0.943
 mcw_part,power_mw,22.3491
 mcw_part,setup_slack_ns,0.012111
 mcw_part,synth_cells,20509
-mcw_part,timed_endpoints,16464
+mcw_part,timed_endpoints,19913
 mcw_part,wire_length_um,165905
 mcw_part_ir_eco,bench_cycles,32004
 mcw_part_ir_eco,bench_descriptor_rate_pct,100
@@ -27,13 +27,13 @@ mcw_part_ir_eco,cell_area_um2,3347.63
 mcw_part_ir_eco,core_area_um2,18862.9
 mcw_part_ir_eco,die_area_um2,19473.5
 mcw_part_ir_eco,excepted_endpoints,0
-mcw_part_ir_eco,exceptions,4
+mcw_part_ir_eco,exceptions,3
 mcw_part_ir_eco,hold_slack_ns,0.006009
 mcw_part_ir_eco,period_ns,0.943
 mcw_part_ir_eco,power_mw,22.3492
 mcw_part_ir_eco,setup_slack_ns,0.013785
 mcw_part_ir_eco,synth_cells,20509
-mcw_part_ir_eco,timed_endpoints,16464
+mcw_part_ir_eco,timed_endpoints,19913
 mcw_part_ir_eco,wire_length_um,165912
 mcw_top,bench_cycles,32004
 mcw_top,bench_descriptor_rate_pct,100

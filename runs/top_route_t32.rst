@@ -1,0 +1,159 @@
+..  --------------------------------------------------------------------------
+..  top_route_t32.rst : partition rebuilt, shift timing, run T32
+..  --------------------------------------------------------------------------
+
+==========================================================
+Partition P6, shift timing behind clock gates and run T32
+==========================================================
+
+1. Partition rebuilt from a clean build folder (P6a, P6)
+========================================================
+
+The build folder was empty at the start of these runs, so the partition
+was rebuilt from synthesis with the flow of commit eaf3d9f, whose
+partition scripts and constraints are those of PS5's layout (commit
+bf761b9). OpenROAD reports version 26Q2 on this machine. The rebuild
+(P6a, eight threads) did not reproduce PS5's database, as the table below
+shows. Its global placement put part of ``u_free_list_b1``'s logic east of
+its macro ``u_free_b1``, under slice B's west bank, while the macro's pins
+face west. A BUFx16f at (124.5, 22.1) um drove eight ``wmask_in`` pins on
+the macro's west edge at x 107.8 um around the macro: 61.8 fF, 178 ps of
+wire and 408 ps of slew. The ECO's slew step sizes a driver up, and this
+one was already the largest buffer.
+
+Commit a48f3c2 adds a step to the partition's ECO: a driver at its
+largest size drives its loads through a BUFx12f placed beside them, off the
+macro. P6 reran the ECO and final stages on P6a's routed database with it
+(two such buffers, 124 nets routed again). The final figures of both, in
+the flow's own timing, are compared below.
+
+==============================  ==========  ==========  ==========
+Figure                          PS5         P6a         P6
+==============================  ==========  ==========  ==========
+Setup at SS                     +12.1 ps    -32.9 ps    +18.0 ps
+Setup TNS at SS                 0.0         -260.2 ps   0.0
+Hold at FF                      +5.4 ps     +2.4 ps     +2.2 ps
+Slew pins over 250 ps           0           8           0
+Cells                           \-          26,587      26,589
+Utilization                     53.8%       53.8%       53.8%
+==============================  ==========  ==========  ==========
+
+PS5's column is its sign-off run. The partition's views were written from
+P6 (``register_insertion_mean_ps`` 254.6, PS5's 253.8), and the top of
+run T32 is placed and timed on them.
+
+2. Sign-off run PS8 on P6
+=========================
+
+PS8 ran the partition's whole sign-off on P6 (commit a48f3c2, five
+threads, 15 min 19 s). It gives SIGNOFF FAIL on two checks:
+
+::
+
+    FAIL  clocks       9 of 10 items passed, 597 s
+            fail port_skew/func/SS/core_clk: 0.051045 ns (at most 0.04715),
+            u_free_list_b1.queue_count[2]_reg/CLK at 0.3567, mean 0.3057;
+            26 of 1805 port registers over
+    FAIL  record       18 of 20 items passed, 0 s
+            fail exceptions: 3, recorded as 4 (within 0.02)
+            fail timed_endpoints: 19913, recorded as 16464 (within 329)
+
+The other 28 checks pass: slack (setup +10.6 ps, hold +3.9 ps), electrical,
+IR (0.2456%, estimate), DRC, LVS, routing, equivalence, gate simulation,
+bench, coverage and mutants among them. The record's two figures move with
+the shift SDC of section 3 (one case analysis fewer, and the registers
+behind clock gates timed), and were recorded again in run PS8r.
+
+The port skew miss has the placement of section 1 as its cause. The
+register tree's leaf ``clkbuf_leaf_75`` stands at (134.2, 22.1) um, east
+of ``u_free_b1``, and its parent at (105.8, 26.5) um, west of it. The leaf
+stage takes 90 ps, and the 100 registers of ``u_free_list_b1`` on such
+leaves are clocked up to 51 ps after the mean, against the 47.15 ps (5% of
+the period) that port registers may stand from it. Guiding
+``u_free_list_b1``'s logic to the macro's pin side, between the two
+free-list macros, is the fix; it changes the partition's placement and
+therefore its views, and was not made in this session, since the top of
+run T32 had been started on P6's views.
+
+3. Shift mode behind the clock gates
+====================================
+
+With ``scan_en`` held at 1 by case analysis, OpenSTA passes no clock edge
+through an ICG, and the shift SDCs timed none of the registers behind
+``mcw_clock_gate``. Both shift SDCs now leave ``scan_en`` free (commit
+40fd1ae); the top's also budgets it against both clocks (commit a48f3c2),
+since the early sign-off found it without an input delay and the
+partitions' ``scan_en`` pins unconstrained. ``make shift-gate-report``
+(``scripts/shift_gate_report.tcl``) times one register behind each of the
+partition's 30 clock gates with the shift SDC, on the final database and
+its SPEF. It was run on P6 with the shift SDC of commit 31288ef (before)
+and with the current one (after). Slack is in ps, setup at SS and hold at
+FF.
+
+::
+
+    before  u_desc_queue.g_entry[0].u_gate.u_icg  g_entry[0].stored[0]_reg/D    no path   no path
+    before  u_desc_queue.u_output_gate.u_icg      desc_data[0]_reg/SI           no path   no path
+    before  u_ingress.g_entry[1].u_gate.u_icg     g_entry[1].stored[0]_reg/D    no path   no path
+    before  gates 30  timed for setup 0  timed for hold 0
+    after   u_desc_queue.g_entry[0].u_gate.u_icg  g_entry[0].stored[0]_reg/D     7489.5      64.4
+    after   u_desc_queue.u_output_gate.u_icg      desc_data[0]_reg/SI            7807.9      14.8
+    after   u_ingress.g_entry[1].u_gate.u_icg     g_entry[1].stored[0]_reg/D     4541.5      35.6
+    after   gates 30  timed for setup 30  timed for hold 30
+
+The smallest hold slack behind a gate is +10.6 ps (``g_entry[23]``'s scan
+input). PS8 times shift with the new SDC and passes its slack check at
+every corner; its timed endpoints rose from 16,464 to 19,913. The top has
+no clock gate of its own.
+
+4. make signoff
+===============
+
+``make signoff`` now builds the partition's IR ECO, runs its sign-off
+configuration beside the partition's and the top's, and runs
+``bist-gatesim`` (its clean and planted-fault runs) among the project
+checks (commit 40fd1ae). The ECO reruns when the closed database or its
+script changes. ``make signoff`` itself was not run from a clean checkout
+in this session; its parts were run one by one as listed in this record.
+
+The IR ECO's script ended with a cell swap on one path of PS5's database
+(``_35029_``), which the rebuilt partition does not have, and it stopped
+there. The swap is removed (commit ca705b6), and the ECO's goals take
+PS8's setup and hold.
+
+5. IR ECO on P6 (E4, IS4)
+=========================
+
+E4 is ``make mcw_part-ir-eco mcw_part-ir-eco-spef`` on P6 (commit ca705b6,
+six threads, 30 min). The script's strap pairs stand where PS5's hot spots
+were; 92 nets under the new metal were routed again. Sign-off run IS4
+(four threads) passes 28 checks and fails three:
+
+::
+
+    FAIL  clocks       9 of 10 items passed, 393 s
+            fail port_skew/func/SS/core_clk: 0.051258 ns (at most 0.04715),
+            u_free_list_b1.queue_count[2]_reg/CLK at 0.3566, mean 0.3054
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail setup_slack_ns: 0.010231 (at least 0.010557)
+    FAIL  record       18 of 20 items passed, 0 s
+
+The drop falls from PS8's 0.2456% to 0.2207% (estimate), against IS3's
+0.190% on PS5's database, since the hot spots of P6 were not mapped again
+and the pairs stay at PS5's. The port skew is the closed database's
+(section 2). Setup loses 0.3 ps on ``core_rst_n`` into
+``u_free_list_b0.queue_count[0]``, because the new metal moves the
+registers' mean arrival from which that budget counts. The shift report
+of section 3 on E4 also times all 30 gated registers. The record's two
+figures were recorded again (IS4r), as for PS8.
+
+6. Trial P7: regions for the free lists
+=======================================
+
+P7 placed the partition with each free list's 148 registers in a region
+16 um wide at its macro's pin edge (three threads, scratch build folder,
+placement only). Its placement read -13.5 ps of setup with ideal clocks,
+inside ``u_free_list_b1`` (``read_slot[5]`` to ``stage[7][3]``), against
+P6's +0.4 ps. With regions 24 um wide the two regions overlapped and
+detailed placement failed on 13 port buffers (DPL-0036). Neither went
+further; the port skew of section 2 stays open.
