@@ -133,6 +133,11 @@ TS10   mcw_top   sign-off    -61.5    -287.2    -8.1      \-        0    6790   
 T31b   mcw_top   routed ECO  \-       \-        \-        \-        0    \-      top_route_t31.rst
 T31b   mcw_top   final       -1.6     -1.7      -11.2     \-        \-   6606    top_route_t31.rst
 TS11   mcw_top   sign-off    -1.6     -1.7      -8.2      \-        \-   6606    top_route_t31.rst
+P6a    mcw_part  final       -32.9    -260.2    2.4       \-        \-   3344    top_route_t32.rst
+P6     mcw_part  final       +18.0    0.0       2.2       \-        \-   3345    top_route_t32.rst
+PS8    mcw_part  sign-off    +10.6    0.0       3.9       0         0    3345    top_route_t32.rst
+IS4    mcw_part  IR ECO      +10.2    0.0       4.6       0         0    3345    top_route_t32.rst
+P7     mcw_part  placement   -13.5    -41.7     \-        \-        \-   2943    top_route_t32.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
