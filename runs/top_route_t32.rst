@@ -157,3 +157,25 @@ inside ``u_free_list_b1`` (``read_slot[5]`` to ``stage[7][3]``), against
 P6's +0.4 ps. With regions 24 um wide the two regions overlapped and
 detailed placement failed on 13 port buffers (DPL-0036). Neither went
 further; the port skew of section 2 stays open.
+
+7. Project checks on P6 (PC8)
+=============================
+
+PC8 ran the project's own partition checks on P6 at commit ca705b6, at two
+threads beside the layout runs. Their results are listed in the table
+below.
+
+============================  ===============================================
+Check                         Result on P6
+============================  ===============================================
+``make shift-gate-report``    30 of 30 gated registers timed, on P6 and E4
+``make scan-shift-part``      4 of 4 chains shift (SCAN SHIFT PASS)
+``make layout-metrics-part``  every figure meets its target
+``make flat-timing-part``     func setup +10.6 ps at SS, hold +3.9 ps at FF;
+                              shift setup +4,252 ps, hold +3.9 ps at FF
+``make ir-map-part``          worst drop 0.229% VDD, 0.246% VSS, at
+                              (19.4, 112.3) um, where E4's first pair stands
+============================  ===============================================
+
+The other project checks of ``make signoff`` read the top and are listed
+with T32 below.
