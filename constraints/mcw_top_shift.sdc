@@ -80,10 +80,6 @@ set_input_delay  {*}$mgmt_outside -min 0       $mgmt_inputs
 set_output_delay {*}$mgmt_outside -max $budget $mgmt_outputs
 set_output_delay {*}$mgmt_outside -min 0       $mgmt_outputs
 
-# Scan enable reaches the scan flops of both clocks
-set_input_delay  {*}$mgmt_outside -max $budget -add_delay [get_ports scan_en]
-set_input_delay  {*}$mgmt_outside -min 0       -add_delay [get_ports scan_en]
-
 # ============================================================================
 # Register port crossings
 # ============================================================================

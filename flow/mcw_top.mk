@@ -6,6 +6,9 @@ TOP          := $(BUILD)/mcw_top
 TOP_RTL      ?= $(wildcard rtl/*.sv)
 TOP_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/mcw_top/setup.tcl flow/mcw_top/scan.tcl
 TOP_SDC      := constraints/mcw_top_func.sdc constraints/mcw_top_shift.sdc
+
+# The layout stages read only the functional SDC, with the test ports free.
+TOP_FLOW_SDC := constraints/mcw_top_func.sdc
 TOP_PERIOD   := 943
 
 # Spine units whose cells keep their instance names for the floorplan
@@ -61,31 +64,31 @@ TOP_ENV = TOP_BUILD=$(TOP) PLATFORM=$(PLATFORM) THREADS=$(THREADS) VT_LIST="$(VT
           SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="" \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
-$(TOP)/floorplan.key: FORCE $(TOP)/1_synth.v $(TOP_PART_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/floorplan.tcl flow/mcw_top/pdn.tcl
+$(TOP)/floorplan.key: FORCE $(TOP)/1_synth.v $(TOP_PART_VIEWS) $(TOP_FLOW_SDC) $(TOP_SCRIPTS) flow/mcw_top/floorplan.tcl flow/mcw_top/pdn.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/2_floorplan.odb $(TOP)/bumps.toml $(TOP)/part_sources.toml &: $(TOP)/floorplan.key $(FAST_LIBS)
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/floorplan.log flow/mcw_top/floorplan.tcl
 
-$(TOP)/place.key: FORCE $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/place.tcl
+$(TOP)/place.key: FORCE $(TOP)/2_floorplan.odb $(TOP_FLOW_SDC) $(TOP_SCRIPTS) flow/mcw_top/place.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/3_place.odb: $(TOP)/place.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/place.log flow/mcw_top/place.tcl
 
-$(TOP)/cts.key: FORCE $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/cts.tcl
+$(TOP)/cts.key: FORCE $(TOP)/3_place.odb $(TOP_FLOW_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/cts.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/cts.log flow/mcw_top/cts.tcl
 
-$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/grt.tcl
+$(TOP)/grt.key: FORCE $(TOP)/4_cts.odb $(TOP_FLOW_SDC) $(TOP_SCRIPTS) $(TOP_PART_SLOW) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl flow/mcw_top/grt.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.key
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/grt.log flow/mcw_top/grt.tcl
 
-$(TOP)/route.key: FORCE $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_top/route.tcl
+$(TOP)/route.key: FORCE $(TOP)/5_1_grt.odb $(TOP_FLOW_SDC) $(TOP_SCRIPTS) flow/mcw_top/route.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 # The detailed router's result depends on its thread count, which is fixed
@@ -101,7 +104,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.key
 # its extraction read 1.6 ps of setup and 8.2 ps of hold short (T31b); the
 # second round repairs on that extraction. Extraction runs in a session of
 # its own, since it drops the router's patches from the database in memory.
-TOP_ECO_INPUTS = $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW_SDC) $(TOP_SCRIPTS) $(TOP_PART_CLOCK) flow/mcw_part/clock.tcl flow/mcw_top/clock.tcl \
                  flow/mcw_top/extract.tcl flow/mcw_top/fragile_pins.py flow/mcw_top/eco.tcl
 
 # $(call top_eco,SOURCE,OUTPUT,NAME)
@@ -128,7 +131,7 @@ $(TOP)/eco2.key: FORCE $(TOP)/5_3_eco.odb $(TOP_ECO_INPUTS)
 $(TOP)/5_4_eco2.odb: $(TOP)/eco2.key
 	$(call top_eco,5_3_eco,5_4_eco2,eco2)
 
-$(TOP)/final.key: FORCE $(TOP)/5_4_eco2.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
+$(TOP)/final.key: FORCE $(TOP)/5_4_eco2.odb $(TOP_FLOW_SDC) $(TOP_SCRIPTS) flow/mcw_part/clock.tcl flow/mcw_top/final.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.key
