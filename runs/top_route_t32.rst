@@ -179,3 +179,54 @@ Check                         Result on P6
 
 The other project checks of ``make signoff`` read the top and are listed
 with T32 below.
+
+8. Run T32: second ECO round and channel repeaters
+==================================================
+
+T32 is the top's whole flow at commit a48f3c2 on P6's views, eight
+threads, 10:03 to 14:01. Two changes against T31b (commit 3bccc10):
+
+* The ECO runs twice. The first round's new cells are timed on placement
+  estimates, and its final extraction read setup -1.6 ps and hold -8.2 ps
+  on T31b. The second round (``5_4_eco2``) repairs on the first round's
+  extraction, and the final stage reads it.
+* An input port within 6 um of a vertical channel of the south row gets a
+  second repeater halfway up that channel (127 ports: 28 at the west edge,
+  99 at the channel between ``u_part4`` and ``u_part5``). On T31 ten spine
+  repeater inputs read up to 286 ps of slew after 122 um of M3 there.
+
+The stages are compared with T31 in the table below (the flow's timing;
+slack in ps, setup at SS and hold at FF).
+
+======================  ==================  ==================
+Stage                   T31                 T32
+======================  ==================  ==================
+Placement               +1.4                +3.1 / -13.3
+Clock tree              -50.3 / +7.6        -48.7 / +2.4
+Global route            -30.8 / -17.0       -37.7 / -19.2
+Global route overflow   0                   0
+Detailed route          0 (1 h 10 min)      0 (1 h 17 min, 21.3 GB)
+ECO round 1             2,118 hold buffers  524 hold buffers, 173 slew
+                                            buffers, 1,473 nets routed
+                                            again, 0 (54 min, 45.0 GB)
+ECO round 2             \-                  20 slew buffers, 1 hold buffer,
+                                            52 nets routed again, 0
+                                            (42 min, 27.4 GB)
+Final                   -61.5 / -10.8       +1.0 / -6.1
+Slew pins, final        29                  1 (``u_part7/ing_data[2]``,
+                                            267.6 ps)
+Cells, cell area        50,021, 6,790 um2   47,404, 6,612 um2
+======================  ==================  ==================
+
+The first round's extraction read -19.0 ps of setup on two endpoints and
+-2.6 ps of hold, which the second round repaired except for the hold at
+four ingress inputs. Both rounds also routed again about 940 nets that
+reach a scan flop's pin off its access point (design review R29). The
+channel repeaters took the slew list from 23 pins (T31b) to one.
+
+The remaining hold misses are ``ing_valid[4]``, ``[3]``, ``[7]`` and
+``[0]`` into their partitions (-6.1, -5.1, -3.7 and -2.7 ps at FF in the
+flow's timing), whose setup at SS has +43.1, +29.1, +42.5 and +16.5 ps to
+spare. The repair's hold step leaves them in both rounds, so the window is
+not what stops it; a delay cell ahead of each partition pin
+(``insert_buffer -load_pins``) is the next step.
