@@ -138,6 +138,14 @@ P6     mcw_part  final       +18.0    0.0       2.2       \-        \-   3345   
 PS8    mcw_part  sign-off    +10.6    0.0       3.9       0         0    3345    top_route_t32.rst
 IS4    mcw_part  IR ECO      +10.2    0.0       4.6       0         0    3345    top_route_t32.rst
 P7     mcw_part  placement   -13.5    -41.7     \-        \-        \-   2943    top_route_t32.rst
+T32    mcw_top   placement   +3.1     0.0       -13.3     \-        \-   6414    top_route_t32.rst
+T32    mcw_top   clock tree  -48.7    -175.6    2.4       \-        \-   6435    top_route_t32.rst
+T32    mcw_top   global rt.  -37.7    -1857     -19.2     0         \-   6527    top_route_t32.rst
+T32    mcw_top   route       \-       \-        \-        \-        0    \-      top_route_t32.rst
+T32    mcw_top   routed ECO  \-       \-        \-        \-        0    \-      top_route_t32.rst
+T32    mcw_top   ECO 2       \-       \-        \-        \-        0    \-      top_route_t32.rst
+T32    mcw_top   final       +1.0     0.0       -6.1      \-        \-   6612    top_route_t32.rst
+TS12   mcw_top   sign-off    +1.0     0.0       -2.5      \-        0    6612    top_route_t32.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

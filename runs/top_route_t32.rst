@@ -230,3 +230,89 @@ flow's timing), whose setup at SS has +43.1, +29.1, +42.5 and +16.5 ps to
 spare. The repair's hold step leaves them in both rounds, so the window is
 not what stops it; a delay cell ahead of each partition pin
 (``insert_buffer -load_pins``) is the next step.
+
+9. Sign-off runs TS12a to TS12c on T32
+======================================
+
+TS12a (lock, parasitics, corners, slack, clocks, electrical, SDC,
+constraints, exceptions, levels; seven threads, 61 min) and TS12b
+(placement, macros, grid, routing, antenna, power, IR, DRC, LVS, size,
+equivalence, RTL, structure, crossings, gate simulation, rebuilt, frozen;
+six threads) read T32's final database with the constraints of commit
+a48f3c2. TS12a's shift mode read -730 ps of hold on 2,940 SE pins: the
+shift SDC budgeted ``scan_en`` against ``mgmt_clk`` as well, and the
+timer took it from the management tree's mean (about 91 ps) into
+``core_clk`` flops clocked near 860 ps. Commit 48d1da6 budgets it against
+``core_clk`` alone, and TS12c (slack, SDC, constraints, exceptions; three
+threads) read the same database with it. The results are listed in the
+table below.
+
+=================================  ===========================================================
+Check                              T32
+=================================  ===========================================================
+slack (TS12c)                      setup +1.0 ps at SS; hold -2.5 ps at FF in func (3
+                                   endpoints, ``ing_valid[4]``, ``[3]``, ``[7]``); in shift
+                                   -7.7 ps at SS, -14.9 ps at TT and -18.3 ps at FF from
+                                   ``scan_en`` into ``u_watermark.reader_epoch[117]``'s SE (2, 2
+                                   and 7 endpoints); the other 29 items pass
+electrical (TS12a)                 1 slew pin at SS in func and shift, ``u_part7/ing_data[2]``
+                                   at 267.6 ps; capacitance and fanout pass
+exceptions (TS12a)                 2 of 25 exceptions give no reason and match no path: the
+                                   shift SDC's read-data crossing (``set_max_delay`` and
+                                   ``set_false_path`` to ``u_reg_mgmt.reg_rdata*``) at
+                                   commit a48f3c2
+levels (TS12a)                     fails: the partition's PS8 says FAIL
+clocks, SDC, constraints           pass (TS12a)
+DRC, LVS, routing                  pass (TS12b; DRC 56 min)
+grid, power, IR                    pass (TS12b; power 196.3 mW, IR 1.27%, 8.92 mV; estimates)
+placement, macros, size            pass (TS12b)
+equivalence, RTL, structure        pass (TS12b)
+crossings, gate simulation         pass (TS12b)
+parasitics, corners, rebuilt       pass
+=================================  ===========================================================
+
+The ``scan_en`` paths are new to sign-off: the flow frees ``scan_en`` for
+hold repair, but its functional SDC holds it by case analysis and gives
+it no input delay once freed, so the flow never timed them. The watermark
+input registers are clocked late (their clock pins carry the ECO's port
+delay cells), which is why they miss. Giving ``scan_en`` the shift budget
+in the flow's constraints is the fix.
+
+10. Flat timing, BIST and the top's project checks on T32
+=========================================================
+
+``make flat-timing`` read T32's final netlists and SPEF with P6's (two
+threads; shift again with the SDC of commit 48d1da6). ``make
+bist-gatesim`` read T32's and E4's final netlists (run IB2, build 298 s).
+The results are compared with T31b in the table below.
+
+=======================================  ================  ================
+Figure                                   T31b              T32
+=======================================  ================  ================
+Flat setup at SS, func                   -70.9 ps          -59.0 ps
+Flat hold at SS / FF, func               +17.5 / -1.2 ps   +23.3 / -0.1 ps
+Flat hold at SS / FF, shift              +24.7 / +3.3 ps   -3.2 / -5.8 ps
+Partitions' own hold at SS / FF          +27.5 / +7.8 ps   +27.6 / +6.3 ps
+Top registers before partitions' mean    9.1 / 17.0 ps     6.0 / 15.9 ps
+at SS / FF
+Gate-level BIST, planted fault           \-                8 pass, fault seen
+=======================================  ================  ================
+
+The flat setup miss lies on ``ing_data`` into ``u_part6``'s ingress skid
+entry, and the shift hold miss is the ``scan_en`` path of section 9, which
+T31b's flat timing did not time: it released ``scan_en`` in shift, but
+the SDC then gave that port no input delay. With the top's registers
+6.0 ps before the partitions at SS and 15.9 ps at FF, a register tree
+lead of -7.5 ps would put both within the specification's 10 ps.
+
+``make scan-shift-top`` (37 of 37 chains), ``make layout-metrics-top``
+(every figure meets its target) and ``make check-top-floorplan`` (every
+target met) pass on T32 (run PC8).
+
+11. Not run
+===========
+
+``make signoff`` was not run from a clean checkout; its parts ran one by
+one as listed here. ``make handoff`` was not run on P6 or E4. The top's
+bench, coverage and mutants checks ran in CI only. No hot-spot ECO was
+made at the top, which is not closed.
