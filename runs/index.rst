@@ -136,6 +136,7 @@ TS11   mcw_top   sign-off    -1.6     -1.7      -8.2      \-        \-   6606   
 P6a    mcw_part  final       -32.9    -260.2    2.4       \-        \-   3344    top_route_t32.rst
 P6     mcw_part  final       +18.0    0.0       2.2       \-        \-   3345    top_route_t32.rst
 PS8    mcw_part  sign-off    +10.6    0.0       3.9       0         0    3345    top_route_t32.rst
+PS9    mcw_part  sign-off    +10.6    0.0       3.9       0         0    3345    top_route_t32.rst
 IS4    mcw_part  IR ECO      +10.2    0.0       4.6       0         0    3345    top_route_t32.rst
 P7     mcw_part  placement   -13.5    -41.7     \-        \-        \-   2943    top_route_t32.rst
 T32    mcw_top   placement   +3.1     0.0       -13.3     \-        \-   6414    top_route_t32.rst

@@ -62,7 +62,10 @@ The other 28 checks pass: slack (setup +10.6 ps, hold +3.9 ps), electrical,
 IR (0.2456%, estimate), DRC, LVS, routing, equivalence, gate simulation,
 bench, coverage and mutants among them. The record's two figures move with
 the shift SDC of section 3 (one case analysis fewer, and the registers
-behind clock gates timed), and were recorded again in run PS8r.
+behind clock gates timed), and were recorded again in run PS8r. PS9
+repeated the whole sign-off with the port skew in ``signoff/pending``
+(commit 115750b, five threads) and gives SIGNOFF OPEN, 29 checks passed
+and clocks open, with PS8's figures.
 
 The port skew miss has the placement of section 1 as its cause. The
 register tree's leaf ``clkbuf_leaf_75`` stands at (134.2, 22.1) um, east
