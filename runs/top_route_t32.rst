@@ -64,7 +64,7 @@ bench, coverage and mutants among them. The record's two figures move with
 the shift SDC of section 3 (one case analysis fewer, and the registers
 behind clock gates timed), and were recorded again in run PS8r. PS9
 repeated the whole sign-off with the port skew in ``signoff/pending``
-(commit 115750b, five threads) and gives SIGNOFF OPEN, 29 checks passed
+(rows of commit ef1f00e, five threads) and gives SIGNOFF OPEN, 29 checks passed
 and clocks open, with PS8's figures.
 
 The port skew miss has the placement of section 1 as its cause. The
