@@ -265,6 +265,7 @@ exceptions (TS12a)                 2 of 25 exceptions give no reason and match n
                                    ``set_false_path`` to ``u_reg_mgmt.reg_rdata*``) at
                                    commit a48f3c2
 levels (TS12a)                     fails: the partition's PS8 says FAIL
+exceptions, SDC, constraints       pass (TS12c, commit 48d1da6)
 clocks, SDC, constraints           pass (TS12a)
 DRC, LVS, routing                  pass (TS12b; DRC 56 min)
 grid, power, IR                    pass (TS12b; power 196.3 mW, IR 1.27%, 8.92 mV; estimates)
