@@ -264,7 +264,7 @@ exceptions (TS12a)                 2 of 25 exceptions give no reason and match n
                                    shift SDC's read-data crossing (``set_max_delay`` and
                                    ``set_false_path`` to ``u_reg_mgmt.reg_rdata*``) at
                                    commit a48f3c2
-levels (TS12a)                     fails: the partition's PS8 says FAIL
+levels (TS12a, TS12d)              fails on PS8's FAIL (TS12a), open on PS9 (TS12d)
 exceptions, SDC, constraints       pass (TS12c, commit 48d1da6)
 clocks, SDC, constraints           pass (TS12a)
 DRC, LVS, routing                  pass (TS12b; DRC 56 min)
@@ -274,6 +274,13 @@ equivalence, RTL, structure        pass (TS12b)
 crossings, gate simulation         pass (TS12b)
 parasitics, corners, rebuilt       pass
 =================================  ===========================================================
+
+TS12d (lock, slack, electrical, levels; eight threads, 12 min) read the
+same database with the pending rows keyed by item (commit 115750b) and
+PS9 in place. Slack and electrical are open on exactly the rows' items,
+and levels is open, since PS9 is (``mcw_part: build/signoff/ps9/report.json
+says OPEN [open: listed at the block's level]``). No check of TS12a to
+TS12d fails once TS12c's exceptions replace TS12a's.
 
 The ``scan_en`` paths are new to sign-off: the flow frees ``scan_en`` for
 hold repair, but its functional SDC holds it by case analysis and gives
