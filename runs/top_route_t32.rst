@@ -75,7 +75,7 @@ leaves are clocked up to 51 ps after the mean, against the 47.15 ps (5% of
 the period) that port registers may stand from it. Guiding
 ``u_free_list_b1``'s logic to the macro's pin side, between the two
 free-list macros, is the fix; it changes the partition's placement and
-therefore its views, and was not made in this session, since the top of
+therefore its views, and was not made, since the top of
 run T32 had been started on P6's views.
 
 3. Shift mode behind the clock gates
@@ -116,8 +116,8 @@ no clock gate of its own.
 configuration beside the partition's and the top's, and runs
 ``bist-gatesim`` (its clean and planted-fault runs) among the project
 checks (commit 40fd1ae). The ECO reruns when the closed database or its
-script changes. ``make signoff`` itself was not run from a clean checkout
-in this session; its parts were run one by one as listed in this record.
+script changes. ``make signoff`` itself was not run from a clean
+checkout; its parts were run one by one as listed in this record.
 
 The IR ECO's script ended with a cell swap on one path of PS5's database
 (``_35029_``), which the rebuilt partition does not have, and it stopped
