@@ -272,8 +272,13 @@ the west, slice B (bits 255:128) at the east, and the control column between
 them. Each slice holds its two 256x128 macros with their pin edges facing
 the slice's logic, so write data comes straight down from the north edge and
 read data goes straight down to the south edge. The control column holds the
-small macros, the replicator, the queue, the scanner and the free lists. The
-outline is a 3:2 rectangle sized for 53% utilization (cells, taps and macros
+small macros, the replicator, the queue, the scanner and the free lists. Each
+small macro backs onto a cell bank with its pins toward the column: the
+group table and bank 0's free list onto slice A's east bank, the epoch table
+and bank 1's free list onto slice B's west bank. The tables stand at the
+banks' north ends and the free lists at their south ends, so that no row
+lies behind a macro, where logic would reach the macro's pins and its clock
+only around it. The outline is a 3:2 rectangle sized for 53% utilization (cells, taps and macros
 over the core) on the final database, and it routes on M1 to M6.
 
 The pin sides of the partition are listed in the table below.

@@ -136,6 +136,28 @@ if {[info exists macro_box(*u_cell_b1_lo*)] && [info exists macro_box(*u_cell_b0
   }
 }
 
+# Each control-column macro backs onto a cell bank, so that no row lies
+# behind it, across the macro from its pins.
+foreach {pattern bank back} {
+  *u_group_table* *u_cell_b1_lo* west
+  *u_free_b0*     *u_cell_b1_lo* west
+  *u_epoch_table* *u_cell_b0_hi* east
+  *u_free_b1*     *u_cell_b0_hi* east
+} {
+  if {![info exists macro_box($pattern)] || ![info exists macro_box($bank)]} {
+    continue
+  }
+  set box $macro_box($pattern)
+  set bank_box $macro_box($bank)
+  if {$back eq "west"} {
+    set gap [expr {[um [$box xMin]] - [um [$bank_box xMax]]}]
+  } else {
+    set gap [expr {[um [$bank_box xMin]] - [um [$box xMax]]}]
+  }
+  verdict [expr {abs($gap) <= 0.001 && [$box yMin] >= [$bank_box yMin] && [$box yMax] <= [$bank_box yMax]}] \
+    [format "%s backs onto %s (gap %.3f um, y %.3f to %.3f um)" $pattern $bank $gap [um [$box yMin]] [um [$box yMax]]]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

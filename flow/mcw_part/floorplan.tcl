@@ -82,7 +82,6 @@ proc place_fixed {inst x y orient} {
 }
 
 set bank_top [snap_down [expr {$core_ury - $bank_height}] $macro_grid_y]
-set bottom   [snap_up $core_lly $macro_grid_y]
 
 set b0_lo_x $core_llx
 set b1_lo_x [snap_up [expr {$b0_lo_x + $bank_width + $slice_channel}] $macro_grid_x]
@@ -97,6 +96,10 @@ place_fixed [find_instance fakeram_256x128 *u_cell_b1_hi*] $b1_hi_x $bank_top R0
 # Control column: the group table and bank 0's free list stand against the
 # back of slice A's east bank, the epoch table and bank 1's free list against
 # the back of slice B's west bank, all with pins facing the control logic.
+# Each free list stands at its bank's south end, flush with the bank's lower
+# edge, so that no row lies behind it. With rows behind a macro, the placer
+# puts logic there that reaches the macro's pins and its clock only around
+# the macro.
 set control_west [expr {$b1_lo_x + $bank_width}]
 set control_east [expr {$b0_hi_x - $small_width}]
 
@@ -106,9 +109,9 @@ set free_b0     [find_instance fakeregfile_64x64 *u_free_b0*]
 set free_b1     [find_instance fakeregfile_64x64 *u_free_b1*]
 
 place_fixed $group_table $control_west [snap_down [expr {$core_ury - 42.0}] $macro_grid_y] MY
-place_fixed $free_b0     $control_west $bottom MY
+place_fixed $free_b0     $control_west $bank_top MY
 place_fixed $epoch_table $control_east [snap_down [expr {$core_ury - 33.6}] $macro_grid_y] R0
-place_fixed $free_b1     $control_east $bottom R0
+place_fixed $free_b1     $control_east $bank_top R0
 
 # Macros must lie inside the core and apart.
 set macros {}

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mcw_part_bad_floorplan.tcl : placed partition with three floorplan faults
+# mcw_part_bad_floorplan.tcl : placed partition with four floorplan faults
 # ----------------------------------------------------------------------------
 
 # Usage: openroad -exit -no_init tests/cases/mcw_part_bad_floorplan.tcl with
@@ -16,6 +16,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# A free list moved to the core's south edge, below its bank's back
+foreach inst [$block getInsts] {
+  if {[string match *u_free_b1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set x [[$inst getBBox] xMin]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [[$block getCoreArea] yMin]
     $inst setPlacementStatus FIRM
   }
 }
