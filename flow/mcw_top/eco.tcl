@@ -199,6 +199,85 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
+# Partition inputs left short of hold
+# ----------------------------------------------------------------------------
+
+# The hold repair leaves some partition input pins short in every round
+# (ing_valid of four partitions at FF in T32, with 16 to 43 ps of setup to
+# spare at SS). Each such pin gets a delay cell, the slowest of the list
+# that keeps its setup, ahead of the buffer that drives the pin's wire. The
+# long wire to the pin then keeps its extracted parasitics, and only the
+# short new net is estimated: placed at the pin, the cell's input wire was
+# estimated at 89 ps where the extraction read a few.
+set pin_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set pin_hold_target  [expr {$hold_margin / 2.0}]
+set pin_setup_target [expr {$hold_margin / 2.0}]
+set pin_room         15.0
+
+set short_pins {}
+foreach partition [find_instances mcw_part * 8] {
+  foreach pin [get_pins -of_objects [get_cells [$partition getName]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $pin_hold_target} {
+      continue
+    }
+    lappend short_pins [list $pin $iterm $hold [get_property $pin slack_max]]
+  }
+}
+
+set pin_buffers {}
+foreach entry $short_pins {
+  lassign $entry pin iterm hold setup
+  set name [get_full_name $pin]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set inputs {}
+  if {[llength $driver] == 1} {
+    set inputs [get_pins -of_objects $driver -filter "direction == input"]
+  }
+  if {$setup < $pin_room || [llength $inputs] != 1} {
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps, %d driver inputs: left as it is" \
+      $name $hold $setup [llength $inputs]]
+    continue
+  }
+  set input [lindex $inputs 0]
+  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  set buffer_name hold_pin_${eco_name}_[llength $pin_buffers]
+  insert_buffer -buffer_cell [lindex $pin_delay_cells 0] -load_pins [list $input] \
+    -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+  lappend pin_buffers [list $pin $name $input]
+}
+
+# Each pin takes the next slower cell while its hold is short and its setup
+# keeps the target. A cell that breaks setup goes back one step.
+foreach entry $pin_buffers {
+  lassign $entry pin name driver_input
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driver_input] -filter "direction == output"]]
+  set step 0
+  while {1} {
+    set hold  [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$setup < $pin_setup_target && $step > 0} {
+      incr step -1
+      replace_cell $buffer [lindex $pin_delay_cells $step]
+      set hold  [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      break
+    }
+    if {$hold >= $pin_hold_target || $setup < $pin_setup_target || $step + 1 >= [llength $pin_delay_cells]} {
+      break
+    }
+    incr step
+    replace_cell $buffer [lindex $pin_delay_cells $step]
+  }
+  puts [format "eco: %s behind %s %s, hold %.1f ps, setup %.1f ps" $name [get_full_name $buffer] \
+    [lindex $pin_delay_cells $step] $hold $setup]
+}
+
+# ----------------------------------------------------------------------------
 # Legalization and routing
 # ----------------------------------------------------------------------------
 

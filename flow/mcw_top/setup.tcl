@@ -237,9 +237,15 @@ proc set_top_parasitics {} {
 # scan flop, clock gate and reset mux is timed at the functional period. It
 # switches only in test and is timed at 8 ns in shift mode, so the flow
 # repairs no setup from these two ports.
+#
+# The functional SDC gives scan_en no input delay, since it holds the port
+# at 0, and freed here it would have no hold check. It takes the shift
+# SDC's minimum delay, from the core registers' mean clock arrival, so that
+# hold into late-clocked scan flops is repaired.
 proc read_top_constraints {} {
   global sdc_func test_ports
   read_flow_constraints $sdc_func $test_ports
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports $test_ports]
 }
 
