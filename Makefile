@@ -77,7 +77,7 @@ early-part-views: $(PART)/3_place.odb
 	$(MAKE) mcw_part-views PART_VIEW_SOURCE=3_place THREADS=1
 
 early-top: $(TOP)/1_synth.v early-part-views
-	$(SIGNOFF) run signoff/mcw_top.toml --early $< -j $(THREADS)
+	$(SIGNOFF) run signoff/mcw_top.toml -D part_build=$(PART) --early $< -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI

@@ -61,9 +61,16 @@ $(IR_ECO)/6_final.spef: $(IR_ECO)/extract.key
 # ----------------------------------------------------------------------------
 
 # The partition's own view rules, pointed at this folder, write the abstract
-# and each corner's Liberty in sessions of their own.
-mcw_part-ir-eco-views:
+# and each corner's Liberty in sessions of their own. The top is built on
+# these views. Inside that make the view rules themselves serve this folder.
+IR_ECO_VIEWS := $(addprefix $(IR_ECO)/views/mcw_part,.lef _slow.lib _typical.lib _fast.lib _slow.clock)
+
+mcw_part-ir-eco-views: $(IR_ECO_VIEWS)
+
+ifneq ($(PART_VIEW_BUILD),$(IR_ECO))
+$(IR_ECO_VIEWS) &: $(IR_ECO)/6_final.odb $(IR_ECO)/6_final.spef
 	$(MAKE) mcw_part-views PART_VIEW_BUILD=$(IR_ECO) PART_VIEW_SOURCE=6_final
+endif
 
 # ----------------------------------------------------------------------------
 # Maps after the ECO

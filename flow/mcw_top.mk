@@ -18,10 +18,12 @@ TOP_KEEP     := mcw_top_crossbar mcw_top_watermark mcw_top_epoch mcw_top_reg_cor
 # copies, each placed beside its own loads
 TOP_KEEP_REGISTERS := mcw_top_reset mcw_top_epoch
 
-# Partition views, by default those that the partition flow writes
-TOP_PART_LEF  ?= $(PART)/views/mcw_part.lef
-TOP_PART_SLOW ?= $(PART)/views/mcw_part_slow.lib
-TOP_PART_FAST ?= $(PART)/views/mcw_part_fast.lib
+# The partition that the top is built on: its IR ECO, which the hand-off
+# delivers, with its views and GDS
+TOP_PART_BUILD ?= $(IR_ECO)
+TOP_PART_LEF   ?= $(TOP_PART_BUILD)/views/mcw_part.lef
+TOP_PART_SLOW  ?= $(TOP_PART_BUILD)/views/mcw_part_slow.lib
+TOP_PART_FAST  ?= $(TOP_PART_BUILD)/views/mcw_part_fast.lib
 TOP_PART_VIEWS = $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST)
 
 # The partition's mean register insertion delay, beside its slow view
@@ -144,7 +146,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.key
 # As for the partition, with the partition's abstract among the LEFs and its
 # GDS merged in for the abstract's cell.
 TOP_LEFS := $(PART_LEFS) $(TOP_PART_LEF)
-TOP_GDS  := $(PART_GDS) $(PART)/6_final.gds
+TOP_GDS  := $(PART_GDS) $(TOP_PART_BUILD)/6_final.gds
 
 # KLayout reads every LEF in the DEF's own folder, and the top's folder holds
 # the partition's routing abstract, a second mcw_part that stops the stream.
@@ -156,7 +158,7 @@ $(TOP_GDS_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_PART_LEF)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_GDS_DIR)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_GDS_DIR)/klayout.lyt $(PART)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_GDS_DIR)/klayout.lyt $(TOP_PART_BUILD)/6_final.gds
 	ln -f $(TOP)/6_final.def $(TOP_GDS_DIR)/6_final.def
 	cd $(TOP_GDS_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mcw_top -rd in_def=6_final.def \
 	  -rd in_files="$(abspath $(TOP_GDS))" -rd seal_file="" -rd out_file=6_final.tmp.gds \

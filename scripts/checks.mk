@@ -21,15 +21,17 @@ CHECK_KIT_ENV = PLATFORM=$(PLATFORM) THREADS=$(THREADS) VT_LIST="$(VT_LIST)" \
 # ----------------------------------------------------------------------------
 
 # Each mode and corner is a session of its own. FLAT_DESIGN=mcw_part times
-# the partition alone.
+# the partition alone, and the top is timed with the partition that it is
+# built on.
 FLAT_DESIGN       ?= mcw_top
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= slow fast
 FLAT_OUTPUT       ?= $(BUILD)/flat_timing/$(FLAT_DESIGN)
 FLAT_TOP_NETLIST  ?= $(CHECK_TOP)/6_final.v
 FLAT_TOP_SPEF     ?= $(CHECK_TOP)/6_final.spef
-FLAT_PART_NETLIST ?= $(CHECK_PART)/6_final.v
-FLAT_PART_SPEF    ?= $(CHECK_PART)/6_final.spef
+FLAT_PART_BUILD   ?= $(if $(filter mcw_top,$(FLAT_DESIGN)),$(TOP_PART_BUILD),$(CHECK_PART))
+FLAT_PART_NETLIST ?= $(FLAT_PART_BUILD)/6_final.v
+FLAT_PART_SPEF    ?= $(FLAT_PART_BUILD)/6_final.spef
 
 FLAT_ENV = $(CHECK_KIT_ENV) MACRO_LIBS="$(MACRO_LIBS)" FLAT_DESIGN=$(FLAT_DESIGN) FLAT_OUTPUT=$(FLAT_OUTPUT) \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \

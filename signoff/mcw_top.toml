@@ -5,9 +5,11 @@
 include = ["signoff/mcw_top.limits.toml", "signoff/mcw_top.bumps.toml"]
 design  = "design.json"
 
-# The layout under judgement; a trial database is read with -D top_build=FOLDER
+# The layouts under judgement; a trial database is read with -D top_build=FOLDER
+# and another partition with -D part_build=FOLDER
 [vars]
-top_build = "build/mcw_top"
+top_build  = "build/mcw_top"
+part_build = "build/mcw_part_ir_eco"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -48,8 +50,8 @@ built     = "$top_build/bumps.toml"
 [[macro]]
 name = "mcw_part"
 lef  = "$top_build/mcw_part_routing.lef"
-gds  = "build/mcw_part/6_final.gds"
-lib  = { slow = "build/mcw_part/views/mcw_part_slow.lib", typical = "build/mcw_part/views/mcw_part_typical.lib", fast = "build/mcw_part/views/mcw_part_fast.lib" }
+gds  = "$part_build/6_final.gds"
+lib  = { slow = "$part_build/views/mcw_part_slow.lib", typical = "$part_build/views/mcw_part_typical.lib", fast = "$part_build/views/mcw_part_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
