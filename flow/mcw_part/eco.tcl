@@ -343,10 +343,42 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-detailed_route \
-  -output_drc           $build/reports/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1
+
+# The router can stop with DRT-1231 on a pin of an untouched net that has no
+# access point once the database is routed (P8: the D pin of a free-list
+# register). That net loses its wires and the route is run again, as at the
+# top. The caught error carries only its code, so the pin's name is read
+# from the router's messages.
+set route_attempts 8
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $build/reports/eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose              1
+  } message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pin_name ""
+  foreach {whole name} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+    set pin_name $name
+  }
+  if {$attempt >= $route_attempts || $pin_name eq ""} {
+    error "detailed route stopped: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "detailed route stopped on $pin_name: $message"
+  }
+  puts "eco: $pin_name has no access point, its net is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
 
 if {![design_is_routed]} {
   error "unrouted nets remain"
