@@ -470,20 +470,20 @@ specification is named.
        122 um on M3, now in the west edge channel one track outside the
        band
    * - R39
-     - The partition's placement is left to the global placer inside each
-       slice. Rebuilt from a clean build folder (run P6a), it put part of
-       ``u_free_list_b1`` east of its macro, behind the macro's back, while
-       the macro's pins face west. A BUFx16f drove eight mask pins round
-       the macro at 408 ps of slew (setup -32.9 ps), and the clock leaf of
-       that list's registers stood across the macro from its parent, so 26
-       port registers are clocked up to 51.0 ps after the registers' mean,
-       against 47.15 ps (PS8).
+     - The free-list macros stood at the core's south edge, below the
+       banks, with rows behind them under the banks. Rebuilt from a clean
+       build folder (run P6a), the placement put 90 of
+       ``u_free_list_b1``'s 148 registers there and in slice B's channel,
+       across the macro from its pins. A BUFx16f drove eight mask pins
+       round the macro at 408 ps of slew (setup -32.9 ps), and the clock
+       leaf of those registers stood across the macro from its parent, so
+       26 port registers were clocked up to 51.0 ps after the registers'
+       mean, against 47.15 ps (PS8). ``u_free_list_b0`` stood behind its
+       macro in the same way.
      - major
-     - The ECO drives the loads of a driver that is already at its largest
-       size through a buffer beside them (commit a48f3c2), which closes the
-       slew and setup (P6: +18.0 ps). The placement stays open: regions of
-       16 um for each free list's registers at its macro's pin edge cost
-       13.5 ps of setup at placement (trial P7), and regions of 24 um
-       overlapped and failed legalization.
-     - sign-off runs PS8 and IS4: the clocks check's port skew, listed in
-       ``signoff/pending``
+     - Each free list stands at its bank's south end, flush with the
+       bank's lower edge, so that every small macro backs onto a cell bank
+       and no row lies behind one (commit 029d669). The floorplan check
+       holds each control-column macro against its bank.
+     - run P8: both free lists in the control column; the floorplan check
+       (fails on P6's placement); sign-off run PS10

@@ -320,10 +320,39 @@ puts "ir_eco: [llength $touched] nets lose their wires under the new metal"
 
 global_route -end_incremental -congestion_iterations 3 -allow_congestion \
   -congestion_report_file $eco_build/reports/ir_eco_congestion.rpt
-detailed_route \
-  -output_drc           $eco_build/reports/ir_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1
+
+# A pin of an untouched net can lose its access point (DRT-1231): that net
+# loses its wires and the route is run again, as in the partition's ECO.
+set route_attempts 8
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $eco_build/reports/ir_eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose              1
+  } message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pin_name ""
+  foreach {whole name} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+    set pin_name $name
+  }
+  if {$attempt >= $route_attempts || $pin_name eq ""} {
+    error "detailed route stopped: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "detailed route stopped on $pin_name: $message"
+  }
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    error "detailed route stopped on the clock pin $pin_name: $message"
+  }
+  puts "ir_eco: $pin_name has no access point, its net is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
 
 if {![design_is_routed]} {
   error "unrouted nets remain"
