@@ -52,6 +52,46 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 detailed_placement
+
+# The buffer at a macro's clock pins stood at the very end of a row beside
+# the macro's halo, where the rails have the fewest vias up to the straps,
+# and took the worst drop of the partition (0.460% on VDD on run S3). It
+# moves 4 um along its row, away from the macro, once the tree is legalized
+# and ahead of the repair, so that hold into the macro is repaired on the
+# wire that is routed.
+set block [ord::get_db_block]
+set moved_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_macro_(u_.*)_u_macro$} [$inst getName]]} {
+    continue
+  }
+  set macro_box ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          set macro_box [[$sink getInst] getBBox]
+        }
+      }
+    }
+  }
+  if {$macro_box eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width <= [$macro_box xMin]} {
+    set x [expr {$x - [dbu 4.0]}]
+  } elseif {$x >= [$macro_box xMax]} {
+    set x [expr {$x + [dbu 4.0]}]
+  } else {
+    continue
+  }
+  $inst setLocation $x $y
+  lappend moved_buffers [$inst getName]
+}
+puts "cts: [llength $moved_buffers] macro clock buffers moved away from their macros"
+
 estimate_parasitics -placement
 report_figures cts_tree $build/cts_tree.figures
 append_clock_figures core_clk $build/cts_tree.figures

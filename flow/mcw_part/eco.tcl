@@ -124,46 +124,6 @@ dict for {pin corners} $arrivals {
 puts "eco: $delayed port registers delayed"
 
 # ----------------------------------------------------------------------------
-# Macro clock buffers
-# ----------------------------------------------------------------------------
-
-# The buffer at a macro's clock pins stood at the very end of a row beside
-# the macro's halo, where the rails have the fewest vias up to the straps,
-# and took the worst drop of the partition (0.460% on VDD on run S3). It
-# moves 4 um along its row, away from the macro.
-set ir_moved {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_macro_(u_.*)_u_macro$} [$inst getName]]} {
-    continue
-  }
-  set macro_box ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[[[$sink getInst] getMaster] isBlock]} {
-          set macro_box [[$sink getInst] getBBox]
-        }
-      }
-    }
-  }
-  if {$macro_box eq ""} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width <= [$macro_box xMin]} {
-    set x [expr {$x - [dbu 4.0]}]
-  } elseif {$x >= [$macro_box xMax]} {
-    set x [expr {$x + [dbu 4.0]}]
-  } else {
-    continue
-  }
-  $inst setLocation $x $y
-  lappend ir_moved [$inst getName]
-}
-puts "eco: [llength $ir_moved] macro clock buffers moved away from their macros"
-
-# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
@@ -328,7 +288,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED" && $name ni $ir_moved} {
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
