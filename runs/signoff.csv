@@ -5,36 +5,36 @@ mcw_part,bench_virus_end_ns,19363
 mcw_part,bench_virus_start_ns,17477
 mcw_part,bench_watermark_latency_cycles,6
 mcw_part,bench_write_rate_pct,100
-mcw_part,cell_area_um2,3347.63
+mcw_part,cell_area_um2,3215.02
 mcw_part,core_area_um2,18862.9
 mcw_part,die_area_um2,19473.5
 mcw_part,excepted_endpoints,0
 mcw_part,exceptions,3
-mcw_part,hold_slack_ns,0.005396
+mcw_part,hold_slack_ns,0.01
 mcw_part,period_ns,0.943
-mcw_part,power_mw,22.3491
-mcw_part,setup_slack_ns,0.012111
+mcw_part,power_mw,22.2001
+mcw_part,setup_slack_ns,0.014437
 mcw_part,synth_cells,20509
 mcw_part,timed_endpoints,19913
-mcw_part,wire_length_um,165905
+mcw_part,wire_length_um,144358
 mcw_part_ir_eco,bench_cycles,32004
 mcw_part_ir_eco,bench_descriptor_rate_pct,100
 mcw_part_ir_eco,bench_virus_end_ns,19363
 mcw_part_ir_eco,bench_virus_start_ns,17477
 mcw_part_ir_eco,bench_watermark_latency_cycles,6
 mcw_part_ir_eco,bench_write_rate_pct,100
-mcw_part_ir_eco,cell_area_um2,3347.63
+mcw_part_ir_eco,cell_area_um2,3215.02
 mcw_part_ir_eco,core_area_um2,18862.9
 mcw_part_ir_eco,die_area_um2,19473.5
 mcw_part_ir_eco,excepted_endpoints,0
 mcw_part_ir_eco,exceptions,3
-mcw_part_ir_eco,hold_slack_ns,0.006009
+mcw_part_ir_eco,hold_slack_ns,0.009973
 mcw_part_ir_eco,period_ns,0.943
-mcw_part_ir_eco,power_mw,22.3492
-mcw_part_ir_eco,setup_slack_ns,0.013785
+mcw_part_ir_eco,power_mw,22.2003
+mcw_part_ir_eco,setup_slack_ns,0.014589
 mcw_part_ir_eco,synth_cells,20509
 mcw_part_ir_eco,timed_endpoints,19913
-mcw_part_ir_eco,wire_length_um,165912
+mcw_part_ir_eco,wire_length_um,144356
 mcw_top,bench_cycles,32004
 mcw_top,bench_descriptor_rate_pct,100
 mcw_top,bench_k6_write_rate_pct,100

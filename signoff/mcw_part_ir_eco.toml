@@ -157,16 +157,16 @@ reason = "the IR ECO adds power straps and vias to the signed-off partition and 
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# The worst drop must fall below the closed database's 0.24557%, with setup
-# and hold at least as good as there.
+# The worst drop must fall below the closed database's 0.18871% (run PS11),
+# with setup and hold at least as good as there.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.2455
+max    = 0.1887
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.010557
+min    = 0.014437
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.003859
+min    = 0.0100

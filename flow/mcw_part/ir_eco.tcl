@@ -248,22 +248,44 @@ proc copy_strap_pair {name source_x shift_um y_low y_high} {
   lappend new_regions [list [expr {$x_low + $dx}] $y0 [expr {$x_high + $dx}] $y1]
 }
 
+# The left edge of the first VSS strap on M5 east of x that spans y
+proc vss_strap_east_of {x y} {
+  set best ""
+  foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$box xMin] >= [dbu $x] && [$box yMin] <= [dbu $y] && [$box yMax] >= [dbu $y] &&
+          ($best eq "" || [$box xMin] < $best)} {
+        set best [$box xMin]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no VSS strap on M5 east of ($x, $y) um"
+  }
+  return [microns $best]
+}
+
 # ----------------------------------------------------------------------------
-# Hot spot H1 and H2: north end of the west bank column
+# Hot spot H1: clock buffer of u_free_b1
 # ----------------------------------------------------------------------------
 
-# The rows beside u_cell_b0_lo start 1.9 um west of the first strap pair,
-# and their north end holds the bank's clock buffer among about 70 input
-# and hold buffers. A pair at half the strap pitch feeds the rail ends.
-copy_strap_pair h1_h2 20.760 -1.080 103.9 112.9
-
-# ----------------------------------------------------------------------------
-# Hot spot H3: row ends beside u_free_b1
-# ----------------------------------------------------------------------------
-
-# The rows west of u_free_b1 end 1.4 um past the last strap pair, where
-# three BUFx12 clock buffers stand at the row ends.
-copy_strap_pair h3 105.000 1.080 18.9 30.3
+# The macro's clock buffer stands 4 um west of the rows' end beside
+# u_free_b1 (cts.tcl), between two strap pairs, and its VDD rail carries
+# the partition's worst drop. A copy of the pair west of it, moved a quarter
+# of the strap pitch east, feeds the rails beside the buffer over 4 um on
+# either side. At half the pitch the VDD strap fell on the buffer's clock
+# wires and kept none of its via stacks.
+set buffer [$block findInst clkbuf_macro_u_free_b1_u_macro]
+if {$buffer eq "NULL"} {
+  error "no clock buffer of u_free_b1"
+}
+lassign [$buffer getLocation] buffer_x buffer_y
+set buffer_x [microns $buffer_x]
+set buffer_y [microns $buffer_y]
+copy_strap_pair h1 [vss_strap_east_of [expr {$buffer_x - 2.16}] $buffer_y] 0.540 [expr {$buffer_y - 4.0}] [expr {$buffer_y + 4.0}]
 
 # ----------------------------------------------------------------------------
 # Nets under the new metal
