@@ -486,4 +486,5 @@ specification is named.
        and no row lies behind one (commit 029d669). The floorplan check
        holds each control-column macro against its bank.
      - run P8: both free lists in the control column; the floorplan check
-       (fails on P6's placement); sign-off run PS10
+       (fails on P6's placement); sign-off run PS11r on P9: port skew
+       26.0 ps, SIGNOFF PASS

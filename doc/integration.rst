@@ -42,10 +42,10 @@ timing.
 
 ``make handoff`` writes the views of both levels into ``build/handoff``.
 The partition is taken from the database of its IR hot-spot ECO
-(``build/mcw_part_ir_eco/6_final``, version E3, signed off in run IS3),
-which holds the signed-off partition of run PS5 with local power straps
-added and the nets under them routed again. The top is taken from its
-final database (``build/mcw_top/6_final``), which has no ECO database. The
+(``build/mcw_part_ir_eco/6_final``), which holds the signed-off partition
+with a local power strap pair added and the nets under it routed again.
+The top is built on that database's views and taken from its final
+database (``build/mcw_top/6_final``), which has no ECO database. The
 files are listed in the table below, where ``LEVEL`` is ``mcw_top`` or
 ``mcw_part``.
 
@@ -342,15 +342,11 @@ power used for IR, which rest on the specification's figures of 3.0 mW per
 11. Status
 ==========
 
-The partition passed its whole sign-off in run S4 on its routed and
-repaired database R3, in run PS5 on its closed database, and in run IS3
-on the database of its IR ECO, which is the one handed off. The top is
-routed and streamed, but its sign-off runs TS1 and TS2 leave routing, IR,
-DRC, LVS, slack, clocks and electrical open, with setup at -349.4 ps at SS
-and hold at -91.8 ps at FF (TS1). Views handed off now are for
-floorplanning, bump planning and early chip timing only.
-The first hand-off, run H1, took the top from run T9c and the partition
-from a rebuild that has no sign-off run. The second, run H2, took the
-partition from its IR ECO database, which passed sign-off in run IS3, and
-the top from run T18, which sign-off run TS3 did not pass. The record of
-the hand-off runs gives their inputs and times.
+The partition passes its whole sign-off in run PS11r on its closed
+database P9. Its IR ECO E5 passes every check of sign-off run IS5 but one
+goal: hold is 0.027 ps short of the closed database's. The top is not
+signed off, and it has not been built on P9. The last hand-off, run H2,
+took the partition from the IR ECO database of an earlier layout (PS5,
+IS3) and the top from run T18, which sign-off run TS3 did not pass. Views
+handed off so far are for floorplanning, bump planning and early chip
+timing only. The record of the hand-off runs gives their inputs and times.

@@ -147,6 +147,14 @@ T32    mcw_top   routed ECO  \-       \-        \-        \-        0    \-     
 T32    mcw_top   ECO 2       \-       \-        \-        \-        0    \-      top_route_t32.rst
 T32    mcw_top   final       +1.0     0.0       -6.1      \-        \-   6612    top_route_t32.rst
 TS12   mcw_top   sign-off    +1.0     0.0       -2.5      \-        0    6612    top_route_t32.rst
+P8     mcw_part  placement   +13.3    0.0       2.0       \-        \-   2853    part_route_p8.rst
+P8     mcw_part  global rt.  -0.4     -3.4      12.9      0         \-   3203    part_route_p8.rst
+P8     mcw_part  final       +19.2    0.0       -3.4      \-        0    3204    part_route_p8.rst
+PS10   mcw_part  sign-off    +17.4    0.0       -3.4      0         0    3204    part_route_p8.rst
+P9     mcw_part  final       +16.0    0.0       8.1       \-        0    3215    part_route_p8.rst
+PS11   mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215    part_route_p8.rst
+PS11r  mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215    part_route_p8.rst
+IS5    mcw_part  IR ECO      +14.6    0.0       9.97      0         0    3215    part_route_p8.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

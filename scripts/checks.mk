@@ -102,7 +102,7 @@ layout-metrics-bad:
 PICTURE_WIDTH ?= 1600
 PICTURES      ?= doc/images
 PICTURE_TOP   ?= mcw_top, final database of run T9c
-PICTURE_PART  ?= mcw_part, final database of run R3, signed off in S4
+PICTURE_PART  ?= mcw_part, final database of run P9, signed off in PS11r
 
 .PHONY: layout-pictures
 layout-pictures:
