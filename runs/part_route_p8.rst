@@ -202,7 +202,8 @@ path is the closed database's, from ``u_ingress`` into ``u_cell_b0_lo``'s
 ``clkbuf_macro_drive_u_cell_b0_lo_u_macro`` reads 18.571 fF against
 18.548 fF after the reroute. The miss is listed in ``signoff/pending`` and
 the setup row is removed. IS5b repeated the run with that row (three
-threads).
+threads, beside CI's trial) and gives SIGNOFF OPEN: 30 checks pass and
+goals is open.
 
 The maps before and after (``doc/images/mcw_part_ir_eco_before_vdd.png``
 and the others, a fixed scale of 0 to 0.2%) were drawn by ``make
@@ -234,4 +235,15 @@ the gate-level BIST of all eight partitions and ``make handoff`` were not
 run on P9 or E5. The flow changes of commit a7f6a43 for the top's two
 hold misses were tried only in single sessions on T32's databases, as the
 record of that commit gives. ``make signoff`` was not run from a clean
-checkout.
+checkout. Run T33, the top's flow on E5's views at commit 977ed4a, was
+started at the end of the session and had not passed its floorplan stage
+when this record was written.
+
+10. CI
+======
+
+CI on a clean clone of commit ae1c7c9 with an empty HOME passed in
+20 min 22 s, beside sign-off run IS5b. In its top mutant check the
+optional step that tries survivors for differences that no output uses
+was killed for memory (``yosys exited with -9``), which the check notes;
+the check passed with survivor 22 set aside by rule, as before.
