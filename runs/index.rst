@@ -155,6 +155,8 @@ P9     mcw_part  final       +16.0    0.0       8.1       \-        0    3215   
 PS11   mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215    part_route_p8.rst
 PS11r  mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215    part_route_p8.rst
 IS5    mcw_part  IR ECO      +14.6    0.0       9.97      0         0    3215    part_route_p8.rst
+T33    mcw_top   placement   +0.9     0.0       -8.1      \-        \-   6411    part_route_p8.rst
+T33    mcw_top   clock tree  -50.1    -190.2    -2.6      \-        \-   6526    part_route_p8.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

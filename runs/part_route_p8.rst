@@ -235,9 +235,15 @@ the gate-level BIST of all eight partitions and ``make handoff`` were not
 run on P9 or E5. The flow changes of commit a7f6a43 for the top's two
 hold misses were tried only in single sessions on T32's databases, as the
 record of that commit gives. ``make signoff`` was not run from a clean
-checkout. Run T33, the top's flow on E5's views at commit 977ed4a, was
-started at the end of the session and had not passed its floorplan stage
-when this record was written.
+checkout.
+
+Run T33, the top's flow on E5's views at commit 977ed4a (eight threads),
+was started at the end of the session. Its placement read +0.9 ps of
+setup and -8.1 ps of hold (T32: +3.1 and -13.3 ps), and its tree stage
+-50.1 ps and -2.6 ps (T32: -48.7 and +2.4 ps) with 1,329 hold buffers
+inserted for 878 endpoints, among them the SE pins that ``scan_en`` now
+reaches with a hold check. Its global route was running when the session
+ended, so no later stage of T33 exists.
 
 10. CI
 ======
