@@ -14,16 +14,36 @@ mcw_part-ir-eco-spef:  $(IR_ECO)/6_final.spef
 # Straps and reroute
 # ----------------------------------------------------------------------------
 
-# The ECO reruns when the closed database or its script changes. Two malloc
-# arenas take 0.4 GiB off the detailed router's peak, which was 12.0 GiB at
-# 6 threads with one arena a thread.
-$(IR_ECO)/ir_eco.key: FORCE $(IR_ECO_START) flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
+# The straps' round works in a folder of its own, and its database is
+# extracted there for the hold round. It reruns when the closed database or
+# its script changes. Two malloc arenas take 0.4 GiB off the detailed
+# router's peak, which was 12.0 GiB at 6 threads with one arena a thread.
+IR_ECO_STRAPS := $(IR_ECO)/straps
+
+$(IR_ECO_STRAPS)/ir_eco.key: FORCE $(IR_ECO_START) flow/mcw_part/ir_eco.tcl flow/mcw_part/setup.tcl
 	$(call content_key,$@,$(filter-out FORCE,$^),$(IR_ECO_THREADS))
 
-$(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: $(IR_ECO)/ir_eco.key
-	@mkdir -p $(IR_ECO)
-	$(PART_ENV) THREADS=$(IR_ECO_THREADS) ECO_BUILD=$(IR_ECO) MALLOC_ARENA_MAX=2 $(OPENROAD) -exit -no_init -threads $(IR_ECO_THREADS) \
-	  -log $(IR_ECO)/ir_eco.log flow/mcw_part/ir_eco.tcl
+$(IR_ECO_STRAPS)/6_final.odb: $(IR_ECO_STRAPS)/ir_eco.key
+	@mkdir -p $(IR_ECO_STRAPS)
+	$(PART_ENV) THREADS=$(IR_ECO_THREADS) ECO_BUILD=$(IR_ECO_STRAPS) MALLOC_ARENA_MAX=2 $(OPENROAD) -exit -no_init -threads $(IR_ECO_THREADS) \
+	  -log $(IR_ECO_STRAPS)/ir_eco.log flow/mcw_part/ir_eco.tcl
+
+$(IR_ECO_STRAPS)/extract.key: FORCE $(IR_ECO_STRAPS)/6_final.odb $(PART_SCRIPTS) flow/mcw_part/extract.tcl
+	$(call content_key,$@,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(IR_ECO_STRAPS)/6_final.spef: $(IR_ECO_STRAPS)/extract.key
+	$(PART_ENV) PART_BUILD=$(IR_ECO_STRAPS) EXTRACT_STAGE=6_final $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(IR_ECO_STRAPS)/extract.log flow/mcw_part/extract.tcl
+
+# The hold round reads the straps' extraction and the ECO's hold goal from
+# its sign-off configuration, and gives the ECO's database.
+$(IR_ECO)/ir_eco_hold.key: FORCE $(IR_ECO_STRAPS)/6_final.odb $(IR_ECO_STRAPS)/6_final.spef $(PART_SDC) $(PART_SCRIPTS) \
+                           flow/mcw_part/ir_eco_hold.tcl signoff/mcw_part_ir_eco.toml
+	$(call content_key,$@,$(filter-out FORCE,$^),$(IR_ECO_THREADS) $(VT_LIST))
+
+$(IR_ECO)/6_final.odb $(IR_ECO)/6_final.def $(IR_ECO)/6_final.v &: $(IR_ECO)/ir_eco_hold.key
+	$(PART_ENV) THREADS=$(IR_ECO_THREADS) STRAPS_BUILD=$(IR_ECO_STRAPS) ECO_BUILD=$(IR_ECO) MALLOC_ARENA_MAX=2 \
+	  $(OPENROAD) -exit -no_init -threads $(IR_ECO_THREADS) -log $(IR_ECO)/ir_eco_hold.log flow/mcw_part/ir_eco_hold.tcl
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -463,92 +463,50 @@ power.sources.VDD = [
   ["M6", 86.672, 93.777],
   ["M6", 86.672, 96.477],
   ["M6", 86.672, 99.177],
+  ["M6", 97.472, 1.977],
+  ["M6", 97.472, 10.077],
+  ["M6", 97.472, 101.877],
+  ["M6", 97.472, 104.577],
+  ["M6", 97.472, 107.277],
+  ["M6", 97.472, 109.977],
+  ["M6", 97.472, 112.677],
+  ["M6", 97.472, 12.777],
+  ["M6", 97.472, 15.477],
+  ["M6", 97.472, 18.177],
+  ["M6", 97.472, 20.877],
+  ["M6", 97.472, 23.577],
+  ["M6", 97.472, 26.277],
+  ["M6", 97.472, 28.977],
+  ["M6", 97.472, 31.677],
+  ["M6", 97.472, 34.377],
+  ["M6", 97.472, 37.077],
+  ["M6", 97.472, 39.777],
+  ["M6", 97.472, 4.677],
+  ["M6", 97.472, 42.477],
+  ["M6", 97.472, 45.177],
+  ["M6", 97.472, 47.877],
+  ["M6", 97.472, 50.577],
+  ["M6", 97.472, 53.277],
+  ["M6", 97.472, 55.977],
+  ["M6", 97.472, 58.677],
+  ["M6", 97.472, 61.377],
+  ["M6", 97.472, 64.077],
+  ["M6", 97.472, 66.777],
+  ["M6", 97.472, 69.477],
+  ["M6", 97.472, 7.377],
+  ["M6", 97.472, 72.177],
+  ["M6", 97.472, 74.877],
+  ["M6", 97.472, 77.577],
+  ["M6", 97.472, 80.277],
+  ["M6", 97.472, 82.977],
+  ["M6", 97.472, 85.677],
+  ["M6", 97.472, 88.377],
+  ["M6", 97.472, 91.077],
+  ["M6", 97.472, 93.777],
+  ["M6", 97.472, 96.477],
+  ["M6", 97.472, 99.177],
 ]
 power.sources.VSS = [
-  ["M6", 102.872, 1.593],
-  ["M6", 102.872, 101.493],
-  ["M6", 102.872, 104.193],
-  ["M6", 102.872, 106.893],
-  ["M6", 102.872, 109.593],
-  ["M6", 102.872, 112.293],
-  ["M6", 102.872, 12.393],
-  ["M6", 102.872, 15.093],
-  ["M6", 102.872, 17.793],
-  ["M6", 102.872, 20.493],
-  ["M6", 102.872, 23.193],
-  ["M6", 102.872, 25.893],
-  ["M6", 102.872, 28.593],
-  ["M6", 102.872, 31.293],
-  ["M6", 102.872, 33.993],
-  ["M6", 102.872, 36.693],
-  ["M6", 102.872, 39.393],
-  ["M6", 102.872, 4.293],
-  ["M6", 102.872, 42.093],
-  ["M6", 102.872, 44.793],
-  ["M6", 102.872, 47.493],
-  ["M6", 102.872, 50.193],
-  ["M6", 102.872, 52.893],
-  ["M6", 102.872, 55.593],
-  ["M6", 102.872, 58.293],
-  ["M6", 102.872, 6.993],
-  ["M6", 102.872, 60.993],
-  ["M6", 102.872, 63.693],
-  ["M6", 102.872, 66.393],
-  ["M6", 102.872, 69.093],
-  ["M6", 102.872, 71.793],
-  ["M6", 102.872, 74.493],
-  ["M6", 102.872, 77.193],
-  ["M6", 102.872, 79.893],
-  ["M6", 102.872, 82.593],
-  ["M6", 102.872, 85.293],
-  ["M6", 102.872, 87.993],
-  ["M6", 102.872, 9.693],
-  ["M6", 102.872, 90.693],
-  ["M6", 102.872, 93.393],
-  ["M6", 102.872, 96.093],
-  ["M6", 102.872, 98.793],
-  ["M6", 113.672, 1.593],
-  ["M6", 113.672, 101.493],
-  ["M6", 113.672, 104.193],
-  ["M6", 113.672, 106.893],
-  ["M6", 113.672, 109.593],
-  ["M6", 113.672, 112.293],
-  ["M6", 113.672, 12.393],
-  ["M6", 113.672, 15.093],
-  ["M6", 113.672, 17.793],
-  ["M6", 113.672, 20.493],
-  ["M6", 113.672, 23.193],
-  ["M6", 113.672, 25.893],
-  ["M6", 113.672, 28.593],
-  ["M6", 113.672, 31.293],
-  ["M6", 113.672, 33.993],
-  ["M6", 113.672, 36.693],
-  ["M6", 113.672, 39.393],
-  ["M6", 113.672, 4.293],
-  ["M6", 113.672, 42.093],
-  ["M6", 113.672, 44.793],
-  ["M6", 113.672, 47.493],
-  ["M6", 113.672, 50.193],
-  ["M6", 113.672, 52.893],
-  ["M6", 113.672, 55.593],
-  ["M6", 113.672, 58.293],
-  ["M6", 113.672, 6.993],
-  ["M6", 113.672, 60.993],
-  ["M6", 113.672, 63.693],
-  ["M6", 113.672, 66.393],
-  ["M6", 113.672, 69.093],
-  ["M6", 113.672, 71.793],
-  ["M6", 113.672, 74.493],
-  ["M6", 113.672, 77.193],
-  ["M6", 113.672, 79.893],
-  ["M6", 113.672, 82.593],
-  ["M6", 113.672, 85.293],
-  ["M6", 113.672, 87.993],
-  ["M6", 113.672, 9.693],
-  ["M6", 113.672, 90.693],
-  ["M6", 113.672, 93.393],
-  ["M6", 113.672, 96.093],
-  ["M6", 113.672, 98.793],
   ["M6", 124.472, 1.593],
   ["M6", 124.472, 101.493],
   ["M6", 124.472, 104.193],
