@@ -157,11 +157,12 @@ reason = "the IR ECO adds power straps and vias to the signed-off partition and 
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# The worst drop must fall below the closed database's 0.18871% (run PS11),
-# with setup and hold at least as good as there.
+# The worst drop must fall below the closed database's 0.25257% (run PS12,
+# fed at the top's landings on the partition views of the IR ECO), with
+# setup and hold at least as good as there.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.1887
+max    = 0.2525
 
 [[goal]]
 figure = "setup_slack_ns"
