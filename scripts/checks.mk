@@ -59,9 +59,9 @@ flat-timing:
 # ----------------------------------------------------------------------------
 
 METRICS_PART_ENV = $(CHECK_KIT_ENV) MACRO_LIBS="$(MACRO_LIBS)" METRICS_DESIGN=mcw_part
+# The top is read with the views of the partition that it is built on.
 METRICS_TOP_ENV  = $(CHECK_KIT_ENV) MACRO_LIBS="" METRICS_DESIGN=mcw_top METRICS_BUMPS=$(CHECK_TOP)/bumps.toml \
-                   PART_LEF=$(CHECK_PART)/views/mcw_part.lef PART_LIB_SLOW=$(CHECK_PART)/views/mcw_part_slow.lib \
-                   PART_LIB_FAST=$(CHECK_PART)/views/mcw_part_fast.lib
+                   PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
 layout-metrics-part:
 	$(METRICS_PART_ENV) METRICS_ODB=$(CHECK_PART)/6_final.odb METRICS_SPEF=$(CHECK_PART)/6_final.spef \
@@ -101,7 +101,7 @@ layout-metrics-bad:
 # target and committed with it. The power grid is left out of them.
 PICTURE_WIDTH ?= 1600
 PICTURES      ?= doc/images
-PICTURE_TOP   ?= mcw_top, final database of run T9c
+PICTURE_TOP   ?= mcw_top, final database of run T33
 PICTURE_PART  ?= mcw_part, final database of run P9, signed off in PS11r
 
 .PHONY: layout-pictures
