@@ -43,7 +43,8 @@ timing.
 ``make handoff`` writes the views of both levels into ``build/handoff``.
 The partition is taken from the database of its IR hot-spot ECO
 (``build/mcw_part_ir_eco/6_final``), which holds the signed-off partition
-with a local power strap pair added and the nets under it routed again.
+with a local power strap pair added, the nets under it routed again and
+one buffer taken to a slower threshold voltage for hold.
 The top is built on that database's views and taken from its final
 database (``build/mcw_top/6_final``), which has no ECO database. The
 files are listed in the table below, where ``LEVEL`` is ``mcw_top`` or
@@ -342,11 +343,13 @@ power used for IR, which rest on the specification's figures of 3.0 mW per
 11. Status
 ==========
 
-The partition passes its whole sign-off in run PS11r on its closed
-database P9. Its IR ECO E5 passes every check of sign-off run IS5 but one
-goal: hold is 0.027 ps short of the closed database's. The top is not
-signed off, and it has not been built on P9. The last hand-off, run H2,
-took the partition from the IR ECO database of an earlier layout (PS5,
-IS3) and the top from run T18, which sign-off run TS3 did not pass. Views
+The partition passes its whole sign-off in run PS12 on its closed
+database P9, and its IR ECO E6 in run IS7, goals included. The top's final
+database of run T33, built on E6's views, passes every check of sign-off
+run TS13 that had ended when this was written (routing, IR and levels
+had not) but slack, where hold at FF misses by 3.5 ps on two ingress
+inputs, and electrical, which failed only on stale pending rows;
+the top is not signed off. The hand-off of run H3 took the partition
+from E6 and the top from T33. Views
 handed off so far are for floorplanning, bump planning and early chip
 timing only. The record of the hand-off runs gives their inputs and times.

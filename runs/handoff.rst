@@ -270,3 +270,29 @@ sources in ``build/mcw_part_ir_eco``.
 * The hand-off's GDS was not run through DRC or LVS.
 * ``make handoff`` and ``make handoff-bad`` are still not part of
   ``make signoff`` or CI.
+
+11. Run H3
+==========
+
+``make handoff`` (four threads) ran at commit 1eb4cb7 on T33's final
+database and E6, after ``make virus-activity`` on their final netlists
+(VIRUS ACTIVITY PASS; 99.91% and 99.89% of the pins annotated). It ended
+with::
+
+    handoff: 24 files in build/handoff
+
+The folder holds 601 MB, and ``sha256sum -c manifest.sha256`` verified all
+24 files. The manifest names commit 1eb4cb7 with local changes: the
+working tree then held the layout-metrics and picture-title change of
+commit 818e13e and document edits, none of which the hand-off reads. The
+partition's GDS in the hand-off is E6's (SHA-256 2065b7bc...), the one
+that sign-off run IS7 read.
+
+Open points of run H3:
+
+* The top is not signed off: TS13 on T33 misses hold at FF by 3.5 ps
+  (``runs/top_route_t33.rst``).
+* Every arc of the Liberty models that passes an SRAM rests on the kit's
+  typical-only SRAM views and is an estimate.
+* The hand-off's own GDS was not run through DRC or LVS; sign-off run TS13
+  read the top flow's GDS, which merges the same partition GDS.

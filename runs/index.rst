@@ -157,6 +157,15 @@ PS11r  mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215   
 IS5    mcw_part  IR ECO      +14.6    0.0       9.97      0         0    3215    part_route_p8.rst
 T33    mcw_top   placement   +0.9     0.0       -8.1      \-        \-   6411    part_route_p8.rst
 T33    mcw_top   clock tree  -50.1    -190.2    -2.6      \-        \-   6526    part_route_p8.rst
+PS12   mcw_part  sign-off    +14.4    0.0       10.0      0         0    3215    top_route_t33.rst
+E6     mcw_part  IR ECO      \-       \-        10.1      \-        0    3215    top_route_t33.rst
+IS6    mcw_part  IR ECO      +14.6    0.0       10.1      0         0    3215    top_route_t33.rst
+T33    mcw_top   global rt.  -30.7    -1461.3   -17.3     0         \-   6621    top_route_t33.rst
+T33    mcw_top   route       \-       \-        \-        \-        0    \-      top_route_t33.rst
+T33    mcw_top   routed ECO  -2.3     -9.1      -3.3      \-        0    6735    top_route_t33.rst
+T33    mcw_top   ECO 2       \-       \-        \-        \-        0    \-      top_route_t33.rst
+T33    mcw_top   final       -0.2     -0.2      -2.0      \-        \-   6738    top_route_t33.rst
+TS13   mcw_top   sign-off    +0.8     0.0       -3.5      \-        0    6738    top_route_t33.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts
