@@ -345,10 +345,10 @@ power used for IR, which rest on the specification's figures of 3.0 mW per
 
 The partition passes its whole sign-off in run PS12 on its closed
 database P9, and its IR ECO E6 in run IS7, goals included. The top's final
-database of run T33, built on E6's views, passes every check of sign-off
-run TS13 that had ended when this was written (routing, IR and levels
-had not) but slack, where hold at FF misses by 3.5 ps on two ingress
-inputs, and electrical, which failed only on stale pending rows;
+database of run T33, built on E6's views, passes 28 checks of sign-off
+run TS13 and fails slack, where hold at FF misses by 3.5 ps on two
+ingress inputs, electrical, on stale pending rows only, and record, whose
+top figures are an early run's;
 the top is not signed off. The hand-off of run H3 took the partition
 from E6 and the top from T33. Views
 handed off so far are for floorplanning, bump planning and early chip

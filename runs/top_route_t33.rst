@@ -160,12 +160,19 @@ equivalence, RTL, structure        pass
 bench, coverage, mutants,          pass
 gate simulation, crossings
 size, rebuilt, lock                pass
+routing, IR, levels                pass (IR 1.455%, 10.19 mV, estimate; T32 1.27%; levels
+                                   reads IS7's SIGNOFF PASS)
+power                              pass (195.24 mW, estimate)
+record                             fails on 8 of 23 figures: ``runs/signoff.csv`` holds an
+                                   early top run's figures (setup -349.4 ps, hold -139.5 ps,
+                                   1.596e6 um of wire, 24,016 endpoints), against T33's
 =================================  ===========================================================
 
 The pending rows were renewed from TS13 (commit 818e13e): the four rows
 with nothing under them went, and the hold rows name T33's figures and the
-three attempts. TS13 therefore fails on the stale rows as well as on the
-two hold misses. TS14 repeats the whole run at commit 8c0b838, with the
+three attempts. TS13 (2 h 4 min, ten threads; its IR check ended last,
+1 h 58 min in) gives SIGNOFF FAIL: 28 checks pass, and slack, electrical and
+record fail, on the stale rows, the two hold misses and the stale record. TS14 repeats the whole run at commit 8c0b838, with the
 renewed rows (section 7).
 
 5. Project checks on T33 (PC10) and the gate-level BIST (IB3)
