@@ -170,10 +170,11 @@ record                             fails on 8 of 23 figures: ``runs/signoff.csv`
 
 The pending rows were renewed from TS13 (commit 818e13e): the four rows
 with nothing under them went, and the hold rows name T33's figures and the
-three attempts. TS13 (2 h 4 min, ten threads; its IR check ended last,
-1 h 58 min in) gives SIGNOFF FAIL: 28 checks pass, and slack, electrical and
-record fail, on the stale rows, the two hold misses and the stale record. TS14 repeats the whole run at commit 8c0b838, with the
-renewed rows (section 7).
+three attempts. TS13 (2 h 4 min, ten threads; IR passed 1 h 58 min in and
+routing last) gives SIGNOFF FAIL: 28 checks pass, and slack, electrical and
+record fail, on the stale rows, the two hold misses and the stale record.
+TS14 repeats the whole run at commit 8c0b838, with the renewed rows
+(section 7).
 
 5. Project checks on T33 (PC10) and the gate-level BIST (IB3)
 =============================================================
