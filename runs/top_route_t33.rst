@@ -18,7 +18,11 @@ first top floorplan on the new partition views, wrote 924 landings at
 south row's corridor rule, which leaves out an M7 strap where more than six
 partition pins lie within its reach, now leaves out the VSS straps at
 x 102.872 and 113.672 um of the partition and keeps a VDD strap at
-x 97.472 um. The sign-off run of the IR ECO on E5 failed its ``rebuilt``
+x 97.472 um. A query of E6's abstract finds south-edge pins of
+``desc_data``, ``epoch`` and ``gwm`` within the rule's reach of the strap
+at x 102.872 um (seven by the query's approximate strap edges) and of
+``infl_epoch`` near the one at x 113.672 um. The sign-off run of the IR ECO
+on E5 failed its ``rebuilt``
 check on that difference, and the committed copy was renewed
 (commit 046c63d).
 
