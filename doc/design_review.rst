@@ -488,3 +488,31 @@ specification is named.
      - run P8: both free lists in the control column; the floorplan check
        (fails on P6's placement); sign-off run PS11r on P9: port skew
        26.0 ps, SIGNOFF PASS
+   * - R40
+     - The partition's own IR check is fed at the top's M7 landings on the
+       partition, and the top's grid leaves out an M7 strap over the south
+       row where more than six partition pins lie within its reach. The
+       partition's pin positions thus decide its feed: on the floorplan of
+       R39 the top left out the VSS straps at x 102.872 and 113.672 um of
+       the partition, and the partition's drop rose from 0.189% to 0.253%
+       (PS12), with four VSS squares above the 0.2% of a hot spot under
+       those straps, which partition straps do not clear (IS6).
+     - minor
+     - Open: keep those VSS straps over the south row, or move the pins
+       that crowd them, which rebuilds the top from its floorplan.
+     - the partition's sign-off at the new landings passes (PS12, limit
+       0.4%); the hot spots are listed in ``signoff/pending``
+   * - R41
+     - The partition's IR ECO routes the nets under its new straps again,
+       and their new neighbours move the load of untouched wires. In run E5
+       the macro clock net of ``u_cell_b0_lo`` gained 0.023 fF, and the
+       worst hold of the partition, held at exactly the tree's 10 ps margin,
+       fell 0.027 ps below the closed database's (IS5).
+     - minor
+     - The ECO has a hold round on the straps' own extraction, which takes
+       the driver of each endpoint left below the goal to a slower
+       threshold voltage, with a delay cell as the fallback (commit
+       046c63d). A flavour swap changes no wire and leaves the partition's
+       views as they were.
+     - run E6: one buffer from LVT to RVT, hold +10.075 ps, the views byte
+       for byte E5's; sign-off runs IS6 and IS7 give SIGNOFF PASS
