@@ -166,6 +166,7 @@ T33    mcw_top   routed ECO  -2.3     -9.1      -3.3      \-        0    6735   
 T33    mcw_top   ECO 2       \-       \-        \-        \-        0    \-      top_route_t33.rst
 T33    mcw_top   final       -0.2     -0.2      -2.0      \-        \-   6738    top_route_t33.rst
 TS13   mcw_top   sign-off    +0.8     0.0       -3.5      0         0    6738    top_route_t33.rst
+TS14   mcw_top   sign-off    +0.8     0.0       -3.5      0         0    6738    top_route_t33.rst
 =====  ========  ==========  =======  ========  ========  ========  ===  ======  =====================
 
 2. Cell counts

@@ -226,11 +226,20 @@ section 11).
 ====================
 
 TS14 repeats TS13 at commit 8c0b838, with the renewed pending rows, into
-``build/signoff/ts14`` (ten threads). It was started beside TS13's last
-checks, and the kernel stopped one of its Yosys processes for memory
-(``Out of memory: Killed process 15529 (yosys.bin)``, 11.8 GB) while both
-runs held two Yosys sessions each; its checks from that point on are read
-with that in mind. Its result is given below when it has ended.
+``build/signoff/ts14`` (ten threads, 2 h 2 min). It was started beside
+TS13's last checks, and the kernel stopped one of its Yosys processes for
+memory (``Out of memory: Killed process 15529 (yosys.bin)``, 11.8 GB), in
+the mutant check's optional step that tries survivors for unused
+differences, which the check notes as not finished; the check passed. TS14
+ends with::
+
+    SIGNOFF FAIL mcw_top (not signed off): 29 passed; failed: record; open: slack; not applicable: frozen, antenna, faults
+
+Electrical passes (19 of 19), slack is open on exactly the two hold rows
+(31 of 33 items pass), and record fails on the same 8 figures as in TS13,
+since ``runs/signoff.csv`` holds an early top run's figures. Without the
+record, which the next top sign-off renews with ``--record``, the top's
+verdict on T33 is OPEN.
 
 8. Not run
 ==========
